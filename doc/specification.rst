@@ -414,10 +414,10 @@ shift.
 Floorplan and clocking
 ----------------------
 
-The top is a rectangle of about 1,630 x 2,910 um, with its origin at the
+The top is a rectangle of 1,790 x 2,910 um, with its origin at the
 southwest corner. The four partitions stand in one column on the east side,
 ``u_beam0`` in the south to ``u_beam3`` in the north, with 40 um channels
-between them. The shared logic fills a column about 560 um wide on the west,
+between them. The shared logic fills a column about 719 um wide on the west,
 so data flows from the element pins on the west edge through calibration,
 alignment and broadcast to the partitions and the beam pins on the east edge.
 
@@ -429,7 +429,7 @@ alignment and broadcast to the partitions and the beam pins on the east edge.
    * - ``u_pll``
      - (25, 25), 25 um halo, southwest corner
    * - ``u_beam0`` to ``u_beam3``
-     - x 560 to 1,590; y from 20 in steps of 727 (687 high, 40 um channels)
+     - x 719 to 1,749; y from 20 in steps of 727 (687 high, 40 um channels)
    * - ``u_align_a``
      - orientation N, x about 40 to 520, y about 900 to 1,298
    * - ``u_align_b``
@@ -437,7 +437,7 @@ alignment and broadcast to the partitions and the beam pins on the east edge.
    * - element pins
      - west edge, around y = 1,450
    * - east strip
-     - x 1,590 to 1,630, rows along the whole east edge for port buffers
+     - x 1,749 to 1,790, rows along the whole east edge for port buffers
    * - cmd and rsp pins
      - east edge, over about 150 um around the beam2-beam3 channel
    * - ref_clk, test_clk, core_clk_out, resets, test pins
@@ -452,6 +452,14 @@ addressing, the read capture and the broadcast source. Port 1 of each SRAM
 faces that band, and the write path, a full cycle, runs round the SRAMs' west
 sides. The north part holds ``dbf_cmd``, ``dbf_regs``, ``dbf_sched`` and
 beam3's port stage. Channels have no rows and carry wires only.
+
+East of each alignment SRAM the column has no rows from the SRAM's halo to
+60 um short of the partition column (x 530 to 659). That strip carries the
+wires that pass the SRAM, and the 60 um of rows beside the partitions hold
+the port stages of ``u_beam1`` and ``u_beam2``, whose pins lie level with the
+SRAMs. The column is 159 um wider than first planned for this strip, because
+with rows up to the partitions the placer filled them with the schedule
+table and the global route overflowed there.
 
 The PLL's halo is free of cells and signal wires, and no core strap crosses
 the PLL or its halo. Its four signal pins are reached by straight wires
@@ -532,3 +540,37 @@ Sizes and margins
    * - partition utilization
      - cell area over core area outside the SRAM and its halo
      - 50% (about 69% counted with the SRAM)
+
+Outline
+~~~~~~~
+
+The outline follows from the routed cell area at RTL freeze. The routed
+partition of run beam-route-2 holds 203,405 um2 of cells and 5,879 um2 of taps,
+209,284 um2 in all, in 349,917 um2 of rows, which is 59.8% of its free core.
+At the specification's 50% the rows must cover 418,568 um2. The SRAM, its
+halo and the strips that hold no rows take 322,784 um2 of the present core
+(1,009.88 x 666.12 um less the rows), and they stay the same in a larger core,
+so the core must be 741,352 um2. With the same margins of about 10 um and
+the 1.5:1 aspect, that gives the partition outline below.
+
+.. list-table:: Outline at 50% utilization
+   :header-rows: 1
+
+   * - level
+     - built and routed now
+     - outline from the routed cell area
+   * - ``dbf_beam`` die
+     - 1,030 x 687 um (707,610 um2)
+     - 1,080 x 720 um (777,600 um2)
+   * - ``dbf_beam`` core
+     - 1,009.88 x 666.12 um
+     - 1,059.88 x 699.12 um (740,984 um2, 50.04%)
+   * - ``dbf_top`` die
+     - 1,790 x 2,910 um (5,208,900 um2)
+     - 1,840 x 3,042 um (5,597,280 um2)
+
+The top's rectangle keeps the column of 719 um that its global route needed,
+the east strip of 41 um and the 40 um channels, and takes the new partition:
+719 + 1,080 + 41 um wide, and 20 + 4 x 720 + 3 x 40 + 22 um high. Both levels
+are still built at the present outline, so the partition's utilization stays
+above 50% until it is rebuilt at the new one.

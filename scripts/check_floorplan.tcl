@@ -10,7 +10,7 @@ set tech [[ord::get_db] getTech]
 
 # Targets of the specification
 set targets [dict create \
-  dbf_top [dict create die {1630 2910} top_layer met5 chains {0 1 2 3} max_chain 1000] \
+  dbf_top [dict create die {1790 2910} top_layer met5 chains {0 1 2 3} max_chain 1000] \
   dbf_beam [dict create die {1030 687} top_layer met4 chains {0 1 2 3} max_chain 1000 utilization 50.0]]
 if {![dict exists $targets $level]} {
   puts "check_floorplan: FAIL unknown level $level"
@@ -212,7 +212,7 @@ check macros {
     lappend expected [list $align_b MX 40.0 1610.0 5.0]
     set k 0
     foreach beam $beams {
-      lappend expected [list $beam R0 560.0 [expr {20.0 + 727.0 * $k}] 2.0]
+      lappend expected [list $beam R0 719.0 [expr {20.0 + 727.0 * $k}] 2.0]
       incr k
     }
 

@@ -45,8 +45,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12120
 
 # Floorplan
-export DIE_AREA = 0 0 1630 2910
-export CORE_AREA = 4.6 5.44 1625.18 2902.24
+export DIE_AREA = 0 0 1790 2910
+export CORE_AREA = 4.6 5.44 1785.26 2902.24
 export PLACE_SITE = unithd
 export PIN_LAYER_H = met3
 export PIN_LAYER_V = met2
@@ -54,11 +54,17 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PLL_HALO = 25
 export SRAM_HALO = 10
+export SRAM_STRIP_ROWS = 60
 export CHANNEL_WIDTH = 40
+# West edge of the partition column
+# The column is 159 um (three met4 strap pitches) wider than first planned,
+# because the row strips beside the alignment SRAMs could not carry the nets
+# that pass them (run top-5, 51,496 overflow).
+export BEAM_X = 719.0
 
 # Power grid
 # The met4 pitch and offset put one strap pair into each row strip beside the
-# alignment SRAMs (x 5 to 30 um and 530 to 560 um) and one into the east strip.
+# alignment SRAMs (x 5 to 30 um and 530 to 719 um) and one into the east strip.
 # Rows there would otherwise hold rails of one net only.
 export PDN_MET4_WIDTH = 1.6
 export PDN_MET4_SPACING = 5.0

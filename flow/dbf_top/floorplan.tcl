@@ -69,7 +69,7 @@ set beam_height [microns [[[lindex $beams 0] getMaster] getHeight]]
 set beam_step [expr {floor(($beam_height + $channel) / $pin_pitch) * $pin_pitch}]
 set beam_y [snap 20.0 $pin_pitch]
 foreach beam $beams {
-  place_instance $beam 560.0 $beam_y R0
+  place_instance $beam $::env(BEAM_X) $beam_y R0
   set beam_y [expr {$beam_y + $beam_step}]
 }
 
@@ -87,9 +87,16 @@ place_instance $align_b 40.0 [expr {$top_b - $sram_height}] MX
 # Macro halos
 set pll_halo [um $::env(PLL_HALO)]
 odb::dbBox_create $pll $pll_halo $pll_halo $pll_halo $pll_halo
+# Keep no rows east of the alignment SRAMs but a strip along the partition
+# column, for the port stages. Rows there take the schedule table, and the
+# nets of the band and the port stages then have no tracks past the SRAMs
+# (run top-6, 9,617 overflow).
 set sram_halo [um $::env(SRAM_HALO)]
+set strip_x [expr {[um $::env(BEAM_X)] - [um $::env(SRAM_STRIP_ROWS)]}]
 foreach sram [list $align_a $align_b] {
-  odb::dbBox_create $sram $sram_halo $sram_halo $sram_halo $sram_halo
+  set east_halo [expr {$strip_x - [[$sram getBBox] xMax]}]
+  odb::dbBox_create $sram $sram_halo $sram_halo $east_halo $sram_halo
+  puts [format "%s: rows kept from x %.1f um east of it" [$sram getName] [microns $strip_x]]
 }
 
 # Give the partitions a halo of half a channel above and below, so that no

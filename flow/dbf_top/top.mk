@@ -4,7 +4,7 @@ TOP := $(BUILD)/dbf_top
 TOP_STAGES = $(MAKE) --no-print-directory -f flow/dbf_top/stages.mk THREADS=$(THREADS)
 
 .PHONY: top-synth top-floorplan top-pdn top-taps top-scan top-global-place top-place top-report
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-global-route top-route top-final top-gds
 top-synth:
 	$(TOP_STAGES) $(TOP)/results/1_synth.v
 top-floorplan:
@@ -23,8 +23,10 @@ top-report:
 	$(TOP_STAGES) $(TOP)/reports/place.png
 top-cts:
 	$(TOP_STAGES) $(TOP)/results/8_cts.odb
+top-global-route:
+	$(TOP_STAGES) $(TOP)/results/9_global_route.odb
 top-route:
-	$(TOP_STAGES) $(TOP)/results/9_route.odb
+	$(TOP_STAGES) $(TOP)/results/10_route.odb
 top-final:
 	$(TOP_STAGES) $(TOP)/final.odb $(TOP)/reports/final_shift.txt $(TOP)/reports/route.png
 top-gds:
