@@ -3,7 +3,7 @@ Landshut-DBF design review
 
 The plan was reviewed against the requirements before the design work
 started, by working concrete cases through it. A second review of the plan
-added R16 to R18. Each row gives the failing case, its severity, the change
+added R16 to R18, and the layout runs added R19 and R20. Each row gives the failing case, its severity, the change
 that closed it, and the test or run that shows it closed, with the state of
 that test at the commit that carries this table. States are ``pass``,
 ``fail`` (the test runs and fails, and the miss is listed in the README), and
@@ -206,3 +206,17 @@ that it needs).
        to the next change of the architecture.
      - Scan shift simulation of dbf_top, which checks the chain lengths.
      - fail
+   * - R20
+     - blocker
+     - With rows up to the partition column beside the alignment SRAMs, the
+       column's 30 um strips there carry the port stages of ``u_beam1`` and
+       ``u_beam2`` and the nets that pass the SRAMs, and the top's global
+       route ends with 51,496 overflow. A column 159 um wider alone leaves
+       9,617, because the placer fills the new rows beside ``u_align_b``
+       with the schedule table.
+     - The column is 719 um wide. East of each SRAM it has no rows from the
+       SRAM's halo to 60 um short of the partitions, so that strip carries
+       wires only and the 60 um of rows hold the port stages.
+     - Global route of the top with no overflow; the CI floorplan check of
+       the top's die and partition places.
+     - not run

@@ -74,3 +74,59 @@ The next run needs a floorplan change: about 125 um more of row strip beside
 the SRAMs, which gives about 250 vertical tracks, or the port stages and the
 schedule's write fan-out placed so that their nets do not pass the SRAM
 band. That change is left open.
+
+Floorplan change
+----------------
+
+Two global routes of the placed top, without its clock tree and with the
+route stage's layer adjustments, judged the change before the tree was built
+again (runs top-6 and top-7, ``global_route -allow_congestion``).
+
+Run top-6 widened the column by 159 um, three met4 strap pitches, and moved
+the partitions to x = 719 um. Overflow fell to 9,617, but now it sat beside
+``u_align_b`` and over ``u_beam2``::
+
+   met1  224318  61718  27.51%  3 / 1 / 1551
+   met2  310718 112479  36.20%  1 / 4 / 6982
+   Total                        7 / 9 / 9617
+
+The placer had filled the new rows east of ``u_align_b`` with the schedule
+table (562 of its 1,414 flops between y = 1,800 and 2,100 um, at x about
+630 um), and the nets that had no tracks left there were sent over the
+partition, where no layer below met5 is free. Only 94 nets cross that SRAM's
+band from south to north, so the cause was the table's own wiring in the
+strip, not through traffic.
+
+Run top-7 keeps no rows east of each SRAM but a 60 um strip along the
+partition column, by giving each SRAM a halo that reaches x = 659 um. The
+port stages of ``u_beam1`` and ``u_beam2`` stay in that strip, the schedule
+table moved north (median y 2,652 um) and the router found room::
+
+   met2  312283 104463  33.45%  0 / 0 / 0
+   Total 1122850 253212 22.55%  0 / 0 / 0
+
+.. list-table:: Global route of the placed top
+   :header-rows: 1
+
+   * - run
+     - column
+     - rows east of the SRAMs
+     - overflow
+   * - top-5 (after the tree)
+     - 560 um
+     - 30 um strip
+     - 51,496
+   * - top-6
+     - 719 um
+     - 189 um strip
+     - 9,617
+   * - top-7
+     - 719 um
+     - 60 um strip
+     - 0
+
+With no rows east of the SRAMs, the ungated leaves nearest the SRAMs'
+``clk0`` pins lie 529 um (``u_align_a``) and 310 um (``u_align_b``) away, more
+than the tree's reach of 300 um, so the clock tree now hangs such a pin on the
+nearest leaf instead of stopping. Those pins arrive at 5.134 and 5.140 ns at
+the slow corner, against a mean of 4.808 ns and a latest flop at 5.164 ns.

@@ -1,6 +1,9 @@
 include = "signoff/dbf_top.limits.toml"
 design = "design.json"
 
+# The top holds about 83,000 cells flat with its partitions
+patience = 3
+
 # The partition's views: CI points this at the views of the placed partition
 [vars]
 beam_views = "build/flow/dbf_beam/views"

@@ -408,29 +408,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $leaves] leaves of the ungated tree"
 
-# Hang a pin on the leaf within reach whose flops are clocked nearest the target
+# Hang a pin on the leaf within reach whose flops are clocked nearest the
+# target, or on the nearest leaf if none is within reach
 proc hang_on_leaf {pin target reach} {
   lassign [$pin getAvgXY] - x y
   set best ""
+  set nearest ""
   foreach leaf $::leaves {
     lassign $leaf net time
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] leaf_x leaf_y
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > [um $reach]} {
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $net $distance]
+    }
+    if {$distance > [um $reach]} {
       continue
     }
     if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
       set best $leaf
     }
   }
+  if {$nearest eq ""} {
+    utl::error FLW 183 "no leaf of the ungated tree for [pin_name $pin]"
+  }
   if {$best eq ""} {
-    utl::error FLW 183 "no leaf of the ungated tree within $reach um of [pin_name $pin]"
+    puts [format "cts: no leaf within %d um of %s, the nearest is %.0f um away" $reach [pin_name $pin] [ord::dbu_to_microns [lindex $nearest 1]]]
+    set best $nearest
   }
   $pin connect [lindex $best 0]
   return [lindex $best 0]
 }
 
 # Balance the SRAMs with the top's flops
+# No rows stand east of the SRAMs, so the leaves nearest u_align_a's clk0
+# can lie further away than the reach.
 foreach pin $sram_pins {
   set net [hang_on_leaf $pin $mean(slow) 300]
   puts "cts: [pin_name $pin] on [$net getName]"

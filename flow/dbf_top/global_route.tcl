@@ -58,9 +58,12 @@ set_global_routing_layer_adjustment met5 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair slew, capacitance and hold on the global routes
+# Repair slew, capacitance, setup and hold on the global routes
+# The command inputs cross the partition column to dbf_cmd and miss setup
+# by up to 0.37 ns on the global routes (run top-8).
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
