@@ -34,6 +34,6 @@ handoff: layouts
 	@mkdir -p $(RELEASE)/dbf_beam $(RELEASE)/dbf_top
 	cp $(BEAM)/final.gds $(BEAM)/final.v $(BEAM)/final.slow.spef $(BEAM)/final.fast.spef $(BEAM)/views/* $(RELEASE)/dbf_beam/
 	cp constraints/dbf_beam.sdc $(RELEASE)/dbf_beam/
-	cp $(TOP)/final.gds $(TOP)/final.odb $(RELEASE)/dbf_top/
+	cp $(TOP)/final.gds $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.slow.spef $(TOP)/final.fast.spef $(RELEASE)/dbf_top/
 	cp constraints/dbf_top.sdc views/dbf_pll.lef views/dbf_pll_*.lib views/dbf_pll.spice $(RELEASE)/dbf_top/
 	@echo "handoff: views in $(RELEASE)"

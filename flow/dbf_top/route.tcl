@@ -10,8 +10,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports $::env(FLOW_REPORTS)
 
 # Route in detail
-set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Repair what the detailed routes still break, at most twice
