@@ -152,6 +152,14 @@ $(BEAM_VIEWS)/dbf_beam.lef: $(BEAM_VIEWS)/dbf_beam_tt_025C_1v80.lib
 $(BEAM)/stamps/views.inputs: $(BEAM)/final.odb flow/common/views.tcl $(BEAM_TIMING) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# Write the netlist that the top's LVS compares the partition with
+$(BEAM_VIEWS)/dbf_beam.cdl: $(BEAM)/stamps/cdl.inputs
+	@mkdir -p $(BEAM_VIEWS)
+	FLOW_IN=$(BEAM)/final.odb FLOW_OUT=$@ $(OPENROAD) flow/dbf_beam/cdl.tcl 2>&1 | tee $(BEAM)/logs/cdl.log
+
+$(BEAM)/stamps/cdl.inputs: $(BEAM)/final.odb flow/dbf_beam/cdl.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
 # dbf_beam targets
 .PHONY: beam-synth beam-floorplan beam-pdn beam-taps beam-scan beam-global-place beam-place beam-report
 .PHONY: beam-cts beam-route beam-final beam-gds beam-views ci-beam
@@ -167,7 +175,8 @@ beam-cts: $(BEAM)/results/8_cts.odb
 beam-route: $(BEAM)/results/9_route.odb
 beam-final: $(BEAM)/final.odb $(BEAM)/reports/route.png
 beam-gds: $(BEAM)/final.gds
-beam-views: $(BEAM_VIEWS)/dbf_beam_ss_100C_1v60.lib $(BEAM_VIEWS)/dbf_beam_tt_025C_1v80.lib $(BEAM_VIEWS)/dbf_beam_ff_n40C_1v95.lib $(BEAM_VIEWS)/dbf_beam.lef
+beam-views: $(BEAM_VIEWS)/dbf_beam_ss_100C_1v60.lib $(BEAM_VIEWS)/dbf_beam_tt_025C_1v80.lib $(BEAM_VIEWS)/dbf_beam_ff_n40C_1v95.lib $(BEAM_VIEWS)/dbf_beam.lef \
+  $(BEAM_VIEWS)/dbf_beam.cdl
 
 # Check the globally placed partition for CI
 ci-beam: $(BEAM)/results/6_global_place.odb

@@ -38,7 +38,8 @@ that it needs).
        ring sides as supply pins, which the top's met5 joins.
      - Sign-off grid, macros and ir at both levels; the CI check for
        unconnected supplies.
-     - fail: the partition alone, by construction; the top is not routed
+     - pass at the top: grid, macros and ir of run top-9; the partition
+       alone fails by construction
    * - R3
      - major
      - A partition reset registered like data leaves a word valid during
@@ -49,7 +50,8 @@ that it needs).
        recovery and removal.
      - Bench runs ``reset_core`` and ``reset_ref``; flat recovery and
        removal at both corners.
-     - pass: bench; flat recovery and removal on the top after its clock tree, estimated wires
+     - pass: bench; flat recovery and removal on both routed levels,
+       +0.776 ns removal at ss (run top-9)
    * - R4
      - major
      - Without a packet end marker, a reset after a header makes the parser
@@ -98,7 +100,8 @@ that it needs).
        partition's budget.
      - Flat timing script: beam output slack flat against the partition's
        own run.
-     - pass: flat timing on the top after its clock tree, estimated wires
+     - fail: flat timing of run top-9, ``u_beam1`` hold 0.023 ns and
+       ``u_beam3`` setup 0.223 ns short at ss; all pass at ff
    * - R9
      - major
      - ``core_clk_out`` taken at the root leads the port registers by the
@@ -107,7 +110,7 @@ that it needs).
        the port registers.
      - Own script: ``core_clk_out`` latency against the mean port-register
        arrival at each corner.
-     - pass: within 0.09 ns, top after its clock tree, estimated wires
+     - pass: -0.097 ns at ss, -0.177 ns at tt, -0.132 ns at ff (run top-9)
    * - R10
      - major
      - Port buffers for the 167 east pins and the channel repeaters had no
@@ -141,7 +144,8 @@ that it needs).
      - Pins spread over about 150 um of the east edge; the channel uses
        met1, met3 and met5.
      - Global route of the top with no overflow in the channel.
-     - fail: global route of the top overflows beside the alignment SRAMs
+     - pass: global route of runs top-7 and top-8 with no overflow; run
+       top-9 routed clean
    * - R14
      - minor
      - 50% utilization over the free area reads about 69% in sign-off's
@@ -156,7 +160,7 @@ that it needs).
      - Budget of 0.5 ns root mux, 3.0 ns top tree, 2.0 ns partition; trunk
        on met4 and met5.
      - Own insertion-delay script at the slow corner over both levels.
-     - pass: 4.91 ns, top after its clock tree, estimated wires
+     - insertion pass: 5.901 ns at ss; skew fail: 1.274 ns at ss (run top-9)
    * - R16
      - major
      - A reset that clears the registers behind ``csb0``, ``web0`` and
@@ -219,4 +223,4 @@ that it needs).
        wires only and the 60 um of rows hold the port stages.
      - Global route of the top with no overflow; the CI floorplan check of
        the top's die and partition places.
-     - not run
+     - pass: runs top-7 and top-8, no overflow

@@ -132,6 +132,61 @@ partition's timing model are estimates.
      - 0
      - 210,497
      - First whole sign-off of the partition
+   * - top-6
+     - dbf_top
+     - 1fd1243, without the SRAMs' east halo
+     - global route of the placement, column 719 um
+     -
+     -
+     -
+     - 9,617
+     -
+     -
+     - Top clock tree and global route
+   * - top-7
+     - dbf_top
+     - 1fd1243
+     - global route of the placement, no rows east of the SRAMs
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top clock tree and global route
+   * - top-8
+     - dbf_top
+     - 6e67261
+     - clock tree and global route with repair
+     - -0.478 (flow mode, lockup path)
+     - -0.551
+     - +0.099
+     - 0
+     -
+     -
+     - Top clock tree and global route
+   * - top-9
+     - dbf_top
+     - bd3e264
+     - routed, GDS, whole sign-off, recorded
+     - -0.304 func, +3.320 shift
+     - -0.778
+     - +0.059 func, +0.054 shift
+     - 0
+     - 0
+     - 298,829
+     - First whole sign-off of the top
+   * - top-10
+     - dbf_top
+     - bd3e264 with a timing ECO stage
+     - ECO on the routed database, withdrawn
+     - -4.332 func
+     - -9.351
+     - +0.052
+     - 0
+     - 6
+     -
+     - First whole sign-off of the top
 
 Top placement by mode
 ---------------------

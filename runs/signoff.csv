@@ -13,3 +13,18 @@ dbf_beam,setup_slack_ns,0.86776
 dbf_beam,synth_cells,18578
 dbf_beam,timed_endpoints,10734
 dbf_beam,wire_length_um,709000
+dbf_top,bench_latency_cycles,24
+dbf_top,bench_snapshot_cycles,8
+dbf_top,cell_area_um2,298829
+dbf_top,core_area_um2,5.15822e+06
+dbf_top,die_area_um2,5.2089e+06
+dbf_top,excepted_endpoints,5392
+dbf_top,exceptions,16
+dbf_top,hold_slack_ns,0.058153
+dbf_top,max_delays_ns,52.12
+dbf_top,period_ns,48.48
+dbf_top,power_mw,59.4224
+dbf_top,setup_slack_ns,-0.297344
+dbf_top,synth_cells,26868
+dbf_top,timed_endpoints,23893
+dbf_top,wire_length_um,1.90086e+06

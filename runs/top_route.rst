@@ -130,3 +130,43 @@ With no rows east of the SRAMs, the ungated leaves nearest the SRAMs'
 than the tree's reach of 300 um, so the clock tree now hangs such a pin on the
 nearest leaf instead of stopping. Those pins arrive at 5.134 and 5.140 ns at
 the slow corner, against a mean of 4.808 ns and a latest flop at 5.164 ns.
+
+Clock tree and global route on the new floorplan
+------------------------------------------------
+
+Run top-8 built the tree again on the final partition views and routed the
+top globally. The tree's own report at the slow corner, from the PLL output:
+
+.. list-table:: Clock arrivals of run top-8, estimated wires
+   :header-rows: 1
+
+   * - sinks
+     - slow (ns)
+     - fast (ns)
+   * - top flops (4,246)
+     - 4.617 to 5.164, mean 4.808
+     - 1.663 to 1.911, mean 1.747
+   * - partition flops, by their views
+     - 4.682 to 4.831
+     - 1.740 to 1.799
+   * - SRAM clock pins
+     - 4.751 to 5.140
+     - 1.742 to 1.899
+   * - ``core_clk_out``
+     - 4.822
+     - 1.679
+
+After the tree the flow's free-mode report read -0.506 ns, all of it the
+shift-only lockup path, and 246 hold buffers were added at the fast corner.
+On the global routes, which then had hold repair only, the stage read
+-0.928 ns and -90.6 ns of total negative slack. A report of the same database
+in ``func`` with placement-estimated wires put the command inputs, which cross
+the partition column to ``dbf_cmd``, worst at -0.368 ns::
+
+   cmd_valid (in)                      11.113
+   wire11512/X (sky130_fd_sc_hd__buf_16)  12.763
+   u_cmd.state_q[1]$_DFF_PN0_/D        16.163
+                                       -0.368   slack (VIOLATED)
+
+so the global-route stage now repairs setup before hold. It then ended with
+no overflow, -0.478 ns (the lockup path again) and +0.099 ns of hold.

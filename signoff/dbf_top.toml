@@ -43,6 +43,9 @@ name = "dbf_beam"
 lef = "$beam_views/dbf_beam.lef"
 gds = "build/flow/dbf_beam/final.gds"
 lib = { slow = "$beam_views/dbf_beam_ss_100C_1v60.lib", typical = "$beam_views/dbf_beam_tt_025C_1v80.lib", fast = "$beam_views/dbf_beam_ff_n40C_1v95.lib" }
+# The partition's own LVS stays open until the top's met5 joins its SRAM ring,
+# so the top compares its layout with this netlist
+netlist = "$beam_views/dbf_beam.cdl"
 
 [[timing.port]]
 name = "elem_*"
@@ -82,3 +85,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after synthesis"
+
+# The scan stitch puts a lockup latch where a chain passes from the core tree
+# to the reference tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latch (sky130_fd_sc_hd__dlxtn_1) between clock branches on a chain"
+
+# Clock-domain crossings of the specification
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "core reset pin, asserted at once and released on core_clk by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ref_ctrl.release_q"]
+reason = "the reference controller's core reset request, ANDed with core_rst_n ahead of u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["u_ref_ctrl.u_reset_sync.stage1_q", "u_ref_ctrl.u_reset_sync.stage2_q"]
+reason = "reference reset pin, released on ref_clk by the reference controller's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_ctrl.lock_lost"]
+reason = "lock-lost flag of the reference domain, two stages in u_lock_lost_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_ctrl.lock_count_q"]
+to = ["u_lock_sync.stage1_q"]
+reason = "the lock counter's top bit is the qualified lock, two stages in u_lock_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ref_ctrl.lock_count_q"]
+to = ["scan_out"]
+reason = "the last flop of chain 3 drives scan_out[3], which is read only in shift, where both run on test_clk"

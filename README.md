@@ -8,10 +8,16 @@ coefficient SRAM and a 64-slot schedule of pointing sets. The top level
 `dbf_top` holds the PLL, the alignment SRAMs and the shared logic; the
 partition is `dbf_beam`.
 
-![dbf_top after placement](doc/images/dbf_top_place.png)
+![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The placed top (run top-3): PLL in the southwest corner, the two alignment
-SRAMs in the west column, the four partitions in the east column.
+The routed top (run top-9): the PLL in the southwest corner, the shared logic
+in the west column with its two alignment SRAMs and the wire-only strips
+east of them, and the four partitions in the east column.
+
+![dbf_beam after routing](doc/images/dbf_beam_route.png)
+
+The routed partition (run beam-route-2): its coefficient SRAM in the
+northeast corner, the logic in an L around it.
 
 ## Documents
 
@@ -30,64 +36,93 @@ project's own checks, and `make handoff` collects the hand-off views.
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
-Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty, with ideal
-clocks, and rests on the SRAMs' typical-only view, so it is an estimate.
+Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
+figures are from extracted parasitics; they rest on the SRAMs' typical-only
+view, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `snapshot_cycles` | at most 8 | 8.0 | bench `workload` |
 | latency, `latency_cycles`, equal for every valid word | at most 28 | 24, the same for every word | bench `workload` and every run |
 | bench runs on the RTL | all pass | 11 of 11 at each level | `signoff --only bench` |
-| coverage of lines and branches | 90% | 100% of lines, 100% of branches | `signoff --only coverage` |
+| coverage of lines and branches | 90% | 100% of lines, 100% of branches | CI, runs/rtl_freeze.rst |
 | mutants caught | 26 of 30, 14 of 20 control | pass at both levels | `signoff --only mutants` |
 | partition cells (FD_TAPS 3) | about 17,000 | 18,579 (17,029 without buffers) | FD_TAPS trials |
-| top's own cells | about 15,000 | 26,932 (delay mapping) | top synthesis |
-| placed slack, dbf_beam | no worse than -0.6 ns | +1.370 ns | beam-3 |
-| placed slack, dbf_top | no worse than -0.6 ns | +1.135 ns func, +4.609 ns shift | top-3 |
-| routed slack, dbf_beam (extracted) | setup and hold not negative | +0.868 ns setup at ss, +0.098 ns hold at ff | beam-route-2 |
-| router violations and antennas, dbf_beam | 0 | 0 and 0 | beam-route-2 |
-| sign-off of dbf_beam | SIGNOFF PASS | OPEN: 24 checks pass; grid, macros, ir, lvs open on the SRAM-ring split | beam-route-2 |
+| top's own cells | about 15,000 | 26,868 synthesized, 35,802 placed | top-9 |
+| routed setup slack, dbf_beam | not negative | +0.868 ns at ss, hold +0.098 ns at ff | beam-route-2 |
+| routed setup slack, dbf_top | not negative | -0.297 ns func (3 endpoints), +3.316 ns shift; hold +0.058 ns | top-9 |
+| flat setup and hold over both levels | not negative | -0.197 ns setup at ss, +0.004 ns hold at ff | top-9, own checks |
+| router violations, antennas, DRC | 0 | 0, 0, 0 at both levels | beam-route-2, top-9 |
+| global route of the top | no overflow | 0 | top-8 |
+| sign-off of dbf_beam | SIGNOFF PASS | OPEN: 25 pass; grid, macros, ir, lvs open on the SRAM-ring split | beam-route-2 |
+| sign-off of dbf_top | SIGNOFF PASS | FAIL: 25 pass; slack, electrical, clocks, lvs fail, all now pending | top-9 |
+| static drop of the top | 2.0% | 0.128% vccd1, 0.118% vssd1 | top-9 |
+| PLL supply drop at 3 mA | 2% | 0.0077% | top-9, own checks |
+| clock insertion over both levels | 6.0 ns | 5.901 ns at ss | top-9, own checks |
+| clock skew over both levels | 0.7 ns | 1.274 ns at ss, 0.757 at tt, 0.472 at ff | top-9, own checks |
 | partition clock insertion | 2.0 ns share | 2.27 ns at ss | beam-route-2 |
-| partition utilization | 50% of the free core | 56.6% (74.8% counting the SRAM, sign-off's figure) | beam-3, beam-route-2 |
-| clock insertion over both levels | 6.0 ns | 4.91 ns at ss (estimated wires) | top-4 |
-| clock skew over both levels | 0.7 ns | 0.57 ns at ss, 0.20 ns at ff (estimated wires) | top-4 |
-| hold buffers | under 8% of cell area | 0.63% partition, 2.27% top | beam-route-1, top-4 |
-| clock slew at the typical corner | 150 ps | 112 ps in the partition | beam-route-2 |
-| scan chains | 4 per level, at most 1,000 flops | dbf_beam 4 x 648; dbf_top 4 x 1,062 to 1,063 | top-3 |
-| top routing | no overflow | 51,496 overflow at global route | top-5 |
-| IR drop, DRC, LVS of the top | locked limits | not run: no routed top | |
+| `core_clk_out` against the port registers | 0.7 ns | -0.097 ns at ss | top-9, own checks |
+| hold buffers | under 8% of cell area | 0.85% partition, 0.87% top | own checks |
+| clock slew at the typical corner | 150 ps | 112 ps partition, 568 ps top | beam-route-2, top-9 |
+| data slew | 0.75 ns | top: 1,169 pins over at ss, worst 3.61 ns | top-9 |
+| partition utilization | 50% of the free core | 61.8% routed (74.8% counting the SRAM) | beam-route-2 |
+| scan chains | 4 per level, at most 1,000 flops | dbf_beam 4 x 648; dbf_top 1,062 to 1,063; all 20 shift correctly | top-9 |
+
+## Outline
+
+The specification's utilization gives these outlines, derived from the routed
+cell area in the specification's Outline section. They can join the limits.
+
+| level | built now | outline at 50% |
+|---|---|---|
+| `dbf_beam` die | 1,030 x 687 um, 707,610 um2 | 1,080 x 720 um, 777,600 um2 |
+| `dbf_top` die | 1,790 x 2,910 um, 5,208,900 um2 | 1,840 x 3,042 um, 5,597,280 um2 |
+
+Both levels are still built at the present outline.
 
 ## State
 
-Both levels are synthesized at full size and placed on the planned floorplan,
-and the bench passes on the RTL at both levels with its mutants and coverage.
-The partition is routed, streamed to GDS and signed off as far as it can be
-alone (beam-route-2, recorded in runs/signoff.csv): 24 checks pass, and the
-grid, macro supply, IR and LVS checks stay open in `signoff/pending` because
-its SRAM rings are joined only by the top's met5. The top has its clock tree, but its
-global route does not converge, so it has no routed database or GDS. The
-design is not signed off.
+The RTL is frozen at commit 729c484 (runs/rtl_freeze.rst). From then on CI
+runs coverage at both levels, and an RTL change needs a reason from a report,
+a review finding or a failing test.
 
-Open items, each listed in `signoff/pending`, in the review table or in the
-run records:
+Both levels are routed with no router, antenna or DRC violation and streamed
+to GDS, and `signoff run` has run whole on both in both modes. The partition
+is OPEN, with only the SRAM-ring split pending. The top's recorded run reads
+FAIL, because its pending rows were written after it started; every miss it
+found now stands in `signoff/pending` with its figure and cause. The design
+is not signed off.
 
-- The top's global route overflows beside the two alignment SRAMs, whose
-  row strips are too narrow for the 175 to 190 nets that cross each SRAM band
-  (review finding R13, runs/top_route.rst). The column needs about 125 um
-  more of rows beside the SRAMs, or the port stages placed apart from them.
+Open items, each in `signoff/pending`, in the review table or in the run
+records:
+
+- The top's clock tree: 568 ps of clock slew at tt against 150 ps, 1.274 ns
+  of skew over both levels at ss against 0.7 ns, and 0.568 ns of port skew
+  at ss against 0.5 ns. The tree clusters up to 40 sinks over 350 um, and its
+  root buffer drives 0.64 pF (runs/signoff_top.rst).
+- Data slew and setup at the top: 1,169 pins over 0.75 ns at ss and -0.297 ns
+  on the command inputs, which cross the partition column behind one weak
+  buffer. A timing ECO on the routed database made it worse and was
+  withdrawn (run top-10).
+- The top's LVS of the partition: the recorded run's partition netlist did
+  not define the SRAM subcircuit. The netlist now defines it, and a run of
+  `lvs` with it had not finished at this commit.
+- Flat timing cannot annotate 2,889 nets of the four port stages, whose
+  escaped names do not match the SPEF, so its top-level figures leave those
+  nets without wires. Two of eight beam-output budgets are short in place at
+  ss (`u_beam1` hold by 0.023 ns, `u_beam3` setup by 0.223 ns).
 - The top holds 4,251 scan flops, which do not fit four chains of 1,000
   (review finding R19). The chains shift correctly but are 1,062 to 1,063
   flops long.
-- The partition sits at 56.6% of its free core against 50%, because mapping
-  the adders for delay grew it. The outline is recomputed from the routed
-  cell area at RTL freeze, which has not been declared.
+- The partition sits at 61.8% of its free core against 50%; the outline above
+  is the fix.
 - The partition's SRAM rings reach the grid only through the top's met5, so
   its own grid, macro supply, IR and LVS checks cannot pass alone.
 - The partition's clock insertion is 2.27 ns against its 2.0 ns share of
   the 6.0 ns cap.
 - The flow times the top with `test_mode` and `scan_en` free and reports a
-  path through a scan lockup latch into the reference domain (-0.45 ns after
-  the tree) that exists only in scan shift.
+  path through a scan lockup latch into the reference domain (about -0.5 ns)
+  that exists only in scan shift.
 - Six mutants survive the bench; runs/mutants.rst says where each is or is
   not caught.
 - The bench applies the power-up reset twice: in two-state simulation a reset
@@ -111,7 +146,7 @@ the floorplan and scan check and its self-test, the partition's scan shift
 simulation, the top's placement, and `signoff run --early` at both levels.
 It took 13 minutes at eight threads on a clean clone of commit f324e80.
 
-The flow runs from the Makefile: `make beam-place`, `make top-place`, and
-`make help` for the rest. Every stage saves a database under `build/flow/`
+The flow runs from the Makefile: `make beam-place`, `make top-place`,
+`make layouts` for both GDS files, and `make help` for the rest. Every stage saves a database under `build/flow/`
 and reruns when the content of its inputs changes. The test cases are made by
 `python3 tests/gen_cases.py` from the reference model `model/dbf_model.py`.
