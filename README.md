@@ -144,7 +144,7 @@ design, bench, coverage and mutant checks at both levels, the four-state
 reset check, the partition flow through global placement with its checks,
 the floorplan and scan check and its self-test, the partition's scan shift
 simulation, the top's placement, and `signoff run --early` at both levels.
-It took 13 minutes at eight threads on a clean clone of commit f324e80.
+It took 14 minutes at eight threads on a clean clone of commit 88dcd0b.
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
 `make layouts` for both GDS files, and `make help` for the rest. Every stage saves a database under `build/flow/`
