@@ -97,4 +97,9 @@ export SCAN_SKIP = *sync?stage1_q*
 export SCAN_STITCH_STAGE = global_place
 
 # Placement
-export PLACE_DENSITY = 0.55
+# Run top-12 placed the shared logic at 50 to 94% of the row area in the
+# west band, the strip west of the coefficient SRAMs and bands 2 and 3, while
+# the rest of the rows stayed empty (the top fills 11% of its rows). Global
+# routing then overflowed at the west mouth of band 2 (197 tracks, GRT-0116).
+# At a lower target the same logic spreads over about 1.6 times the area.
+export PLACE_DENSITY = 0.35

@@ -11,6 +11,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Report each step's elapsed time, so that a slow step shows in the log
+set ::cts_start [clock seconds]
+proc cts_elapsed {step} {
+  puts [format "cts: %s done, %d s after the start" $step [expr {[clock seconds] - $::cts_start}]]
+}
+
 proc um {value} {
   return [ord::microns_to_dbu $value]
 }
@@ -93,6 +99,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 150 \
   -repair_clock_nets
 $pll_output setSigType CLOCK
+cts_elapsed "register tree"
 set top_loads {}
 foreach pin [$root_net getITerms] {
   if {[$pin getIoType] eq "INPUT"} {
@@ -164,6 +171,7 @@ global_connect
 # edge at the typical corner (run top-9). The trunk's stretches are as long.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+cts_elapsed "clock wire repeaters"
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
@@ -330,6 +338,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 set spread [lsort -real [dict values $means]]
 puts [format "cts: group means from %.3f to %.3f ns" [lindex $spread 0] [lindex $spread end]]
+cts_elapsed "group balancing"
 
 # Measure the targets at both corners
 foreach corner {slow fast} {
@@ -376,6 +385,7 @@ foreach entry $taps {
   set added [pad_branch [list [$tap findITerm A]] $pin $target $x $y]
   puts [format "cts: %s padded with %d buffers to %.3f ns" $pin $added [clock_arrival $pin slow]]
 }
+cts_elapsed "partition padding"
 
 # Return 1 if a clock gate stands ahead of the net
 proc behind_clock_gate {net} {
@@ -458,6 +468,7 @@ foreach pin $sram_pins {
   set net [hang_on_leaf $pin $mean(slow) 300]
   puts "cts: [pin_name $pin] on [$net getName]"
 }
+cts_elapsed "SRAM clock pins"
 
 # Take core_clk_out from the root of the top's tree, padded to the mean arrival
 $port_input connect [[[$block findInst clock_top_root] findITerm X] getNet]
@@ -514,6 +525,7 @@ for {set round 1} {$round <= 4 && $gap > 0.08} {incr round} {
   set gap [expr {$core_shift - [shift_mean $reference_pins]}]
 }
 puts [format "cts: reference domain padded with %d buffers, %.3f ns from the core flops in shift" $added $gap]
+cts_elapsed "reference domain padding"
 
 # Legalize the new clock cells
 detailed_placement
@@ -521,6 +533,7 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 184 "$violations placement violations after the clock tree"
 }
+cts_elapsed "legalization"
 
 # Time the built tree
 # Read the SDC again, so that the port budgets count from the mean clock
@@ -552,7 +565,9 @@ utl::teeFileEnd
 # Routing and extraction move the fast corner's hold slack by up to a tenth
 # of a nanosecond, so hold is repaired with 0.12 ns in hand.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+cts_elapsed "setup repair"
 repair_timing -hold -hold_margin 0.12
+cts_elapsed "hold repair"
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

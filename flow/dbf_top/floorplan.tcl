@@ -132,6 +132,52 @@ foreach coef $coefs beam $beams {
   odb::dbBox_create $coef $sram_halo $sram_halo $tie_halo $north_halo
 }
 
+# Keep the global placer out of the row strips beside the coefficient SRAMs
+# The strips between the west column and the SRAMs and between the SRAMs and
+# the partitions carry the wires from band to band. Run top-12 placed the
+# shared logic there at 50% of the rows, and global routing overflowed where
+# that strip meets band 2 (197 tracks, GRT-0116). The blockages are soft, so
+# the clock tree's and the repairs' buffers may still stand there. They leave
+# out the bands, the channels between the partitions and the band between
+# the alignment SRAMs, where the strips join the logic.
+set west_band_y1 [expr {[[$align_a getBBox] yMax] + $sram_halo}]
+set west_band_y2 [expr {[[$align_b getBBox] yMin] - $sram_halo}]
+proc soft_blockage {x1 y1 x2 y2} {
+  if {$x2 <= $x1 || $y2 <= $y1} {
+    return
+  }
+  set blockage [odb::dbBlockage_create $::block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts [format "soft blockage (%.2f, %.2f) to (%.2f, %.2f)" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+}
+set soft 0
+foreach coef $coefs beam $beams {
+  set box [$coef getBBox]
+  set y1 [expr {[$box yMin] - $sram_halo}]
+  set y2 [expr {min([[$beam getBBox] yMax] + [um [expr {$channel / 2.0}]], [$box yMax] + $tie_halo)}]
+  set west_x1 $strip_x
+  set west_x2 [expr {[$box xMin] - $sram_halo}]
+  set east_x1 [expr {[$box xMax] + $tie_halo}]
+  set east_x2 [[$beam getBBox] xMin]
+  # The west strip stays open level with the band between the alignment SRAMs
+  foreach {a b} [list $y1 [expr {min($y2, $west_band_y1)}] [expr {max($y1, $west_band_y2)}] $y2] {
+    soft_blockage $west_x1 $a $west_x2 $b
+  }
+  # The east strip stays open level with the channel above the partition
+  soft_blockage $east_x1 $y1 $east_x2 [expr {min($y2, [[$beam getBBox] yMax])}]
+}
+# The strip between the west edge and each alignment SRAM ends at the die's
+# edge, so its cells reach the rest only across the SRAM. A trial global
+# route of the first placement with the blockages above found 900 of its
+# 1,045 tracks of overflow there, over u_align_a, from input and calibration
+# cells placed in that strip.
+set core [$block getCoreArea]
+foreach sram [list $align_a $align_b] {
+  set box [$sram getBBox]
+  soft_blockage [$core xMin] [expr {[$box yMin] - $sram_halo}] [expr {[$box xMin] - $sram_halo}] [expr {[$box yMax] + $sram_halo}]
+}
+puts "soft blockages: [llength [$block getBlockages]]"
+
 # Give the partitions a halo of half a channel above and below, so that no
 # row runs through a channel or past the column's ends.
 set half_channel [um [expr {$channel / 2.0}]]

@@ -118,17 +118,25 @@ detailed_placement
 puts "route: $crossing nets across the partition column driven from the channel mouths"
 
 # Reserve part of each layer's tracks for the detailed router
+# Run top-13 overflowed by 84 tracks in band 2 (met3 42, met4 20) at a
+# reserve of 0.2 on met3 and 0.15 above, and the router advised 0.11 on the
+# upper layers (GRT-0704). A trial route of the same database with 0.1 on
+# met3 and 0.11 on met4 and met5 left no overflow.
 set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.15
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.11
+set_global_routing_layer_adjustment met5 0.11
 
 # Route globally
 # global_route stops with an error where overflow remains, so detailed
 # routing never starts on a congested design.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  # Keep the congested routes for the congestion picture
+  write_db [file rootname $::env(FLOW_OUT)]_congested.odb
+  error $message
+}
 
 # Repair slew, capacitance, setup and hold on the global routes
 # Leave 30% of the slew limit and 20% of the capacitance limit in hand for

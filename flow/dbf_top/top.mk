@@ -5,7 +5,7 @@ TOP_THREADS := 8
 TOP_STAGES = $(MAKE) --no-print-directory -f flow/dbf_top/stages.mk THREADS=$(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-pdn top-taps top-scan top-global-place top-place top-report
-.PHONY: top-cts top-global-route top-route top-final top-gds
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds
 top-synth:
 	$(TOP_STAGES) $(TOP)/results/1_synth.v
 top-floorplan:
@@ -28,6 +28,8 @@ top-global-route:
 	$(TOP_STAGES) $(TOP)/results/9_global_route.odb
 top-route:
 	$(TOP_STAGES) $(TOP)/results/10_route.odb
+top-eco:
+	$(TOP_STAGES) $(TOP)/results/11_eco.odb
 top-final:
 	$(TOP_STAGES) $(TOP)/final.odb $(TOP)/reports/final_shift.txt $(TOP)/reports/route.png
 top-gds:
@@ -68,3 +70,6 @@ check-floorplan-selftest:
 	@mkdir -p $(CHECK)
 	CHECK_LEVEL=dbf_beam CHECK_ODB=$(CHECK_BEAM_ODB) CHECK_STAGE=$(CHECK_BEAM_STAGE) CHECK_CONFIG=flow/dbf_beam/config.mk \
 	  SELFTEST_DIR=$(CHECK)/selftest $(OPENROAD) scripts/check_floorplan_selftest.tcl 2>&1 | tee $(CHECK)/selftest.log
+
+# Global-route congestion picture, make top-congestion RUN_NAME=...
+include flow/dbf_top/congestion.mk

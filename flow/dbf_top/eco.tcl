@@ -1,0 +1,145 @@
+# dbf_top ECO on the routed database
+#
+# Repairs what the extracted routes still break: slew and capacitance, then
+# setup at the slow corner and hold at the fast one. A database that breaks
+# nothing passes through unchanged. The stage fails if the repair leaves the
+# extracted slack worse than it found it, since run top-10's ECO made setup
+# worse (-4.33 ns) by a clkbuf_1 ahead of a wire across the partition column.
+
+source flow/common/corners.tcl
+read_corner_libraries {slow fast}
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+set reports $::env(FLOW_REPORTS)
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Extract each corner in a session of its own and annotate this one
+# Extraction in this session would drop the detailed router's patches from
+# the wires, and the detailed router then stops on them (DRT-1010).
+proc annotate {db spef} {
+  exec env FLOW_IN=$db FLOW_SPEF=$spef openroad -no_init -no_splash -exit flow/common/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef.$corner.spef
+  }
+}
+set stem [file rootname $::env(FLOW_OUT)]
+annotate $::env(FLOW_IN) ${stem}_input
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+# Worst setup and hold slack, and the slew and capacitance violations
+proc measure {label} {
+  set figures [dict create \
+    setup [sta::worst_slack_cmd max] \
+    hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+  puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $label \
+    [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] [dict get $figures capacitance]]
+  return $figures
+}
+set found [measure "routed database, extracted"]
+if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
+    && [dict get $found slew] == 0 && [dict get $found capacitance] == 0} {
+  puts "eco: nothing to repair"
+  write_db $::env(FLOW_OUT)
+  exit
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# Keep the repair off the nets that cross the partition column
+# Each runs from a buf_8 at one mouth of its channel to a buf_4 at the other,
+# and no cell can stand in between.
+set held 0
+foreach net [$block getNets] {
+  if {[string match channel_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+    incr held
+  }
+}
+puts "eco: $held channel nets held"
+
+# Note every cell's place and master, to find what the repair touches
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
+if {[dict get $found setup] < 0} {
+  repair_timing -setup -setup_margin 0.05
+}
+if {[dict get $found hold] < 0} {
+  repair_timing -hold -hold_margin 0.05
+}
+
+# Move only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+set new_cells [expr {[llength [$block getInsts]] - [array size before]}]
+puts "eco: $new_cells cells added, wires taken off [dict size $touched] nets"
+
+# Route the touched nets again
+global_route -end_incremental
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+
+# Fill the rows again and connect the supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 172 "$violations placement violations after the ECO"
+}
+write_db $::env(FLOW_OUT)
+
+# Judge the result on its own extraction
+annotate $::env(FLOW_OUT) ${stem}_output
+set result [measure "after the ECO, extracted"]
+foreach {key worse} {setup 0.02 hold 0.02} {
+  if {[dict get $result $key] < min(0, [dict get $found $key] - $worse)} {
+    file rename -force $::env(FLOW_OUT) ${stem}_worse.odb
+    utl::error FLW 173 "the ECO left $key slack worse: [dict get $found $key] ns before, [dict get $result $key] ns after"
+  }
+}
