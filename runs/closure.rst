@@ -245,3 +245,92 @@ next top run must widen the path there, with a wider strip between the west
 column and the coefficient SRAMs or the bands' logic held in the row bands,
 before detailed routing. The routed figures (clock slew, skew over
 both levels, port skew) belong here once a run is routed.
+
+Top placement and global routing
+--------------------------------
+
+Before, in run top-12::
+
+   Total          1290684        269868           20.91%             5 /  5 / 197
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Cause. The top fills about 11% of its rows, but run top-12's placement
+packed the shared logic into the band between the alignment SRAMs, the
+strip west of the coefficient SRAMs and bands 2 and 3, at 50 to 94% of the
+row area in 60 um bins, and left the rest of the west column and bands 0
+and 1 empty. The schedule table sat in the west mouth of band 2, where every
+wire from the west column into the middle column passes between
+``u_coef1`` and ``u_coef2``.
+
+Fix, in run top-13 (``flow/dbf_top/config.mk``, ``floorplan.tcl`` and
+``global_route.tcl``):
+
+- The placement density falls from 0.55 to 0.35, so that the same logic
+  spreads over about 1.6 times the area.
+- Soft blockages keep the global placer out of the row strips beside the
+  bodies of the coefficient SRAMs, west and east, which carry the wires from
+  band to band. The clock tree's and the repairs' buffers may still stand
+  there.
+- A trial global route of the first placement with these changes found
+  1,045 tracks of overflow, 900 of them over ``u_align_a``: the placer had
+  put input and calibration cells into the 25 um strip between the west
+  edge and each alignment SRAM, which reaches the rest of the die only
+  across the SRAM. Soft blockages now cover those strips too. The trial
+  route of the next placement found 15.
+- After the clock tree the stage's own route overflowed by 84 tracks in
+  band 2 (met3 42, met4 20), and the router advised lowering the 15% reserve
+  of the upper layers to 11% (GRT-0704). A trial route of the same database
+  with 0.1 on met3 and 0.11 on met4 and met5 left no overflow. A region
+  adjustment of met1 in the bands made it worse (1,078), since a region
+  adjustment takes its share from the layer's already reserved capacity,
+  and a trial with met1 at 0.5 ended without a report, so neither was kept.
+
+Run top-13 placed the top at +1.60 ns (estimated wires, ideal clocks), and
+no 60 um bin of rows now holds more than 45% cells. Its clock tree stage
+took 73 minutes (``make top-cts``, eight threads), most of it in the
+balancing loops, which time every register once a round::
+
+   cts: group balancing done, 1383 s after the start
+   cts: partition padding done, 2420 s after the start
+   cts: reference domain padding done, 3153 s after the start
+   cts: setup repair done, 4359 s after the start
+   cts: slow corner, 4641 top flops from 4.454 to 5.727 ns, mean 5.166 ns
+   cts: slow corner, core_clk_out                 5.439 ns
+   worst slack max 0.353
+   worst slack min 0.120
+
+With the new reserves the stage's own global route left 13 gcells over,
+ten of them on one net (``net8682``, coefficient write data from band 2 to
+the loaders of bands 0 and 1) pressed over the north-west corner of
+``u_coef1``::
+
+   Total          1376133        292116           21.23%             5 /  4 / 51
+
+The stage now lets up to 20 such gcells stand, since the detailed router
+reroutes a net that the global router pressed over a macro's edge, and the
+route stage counts what is left. The first try without that allowance in
+the incremental routes after the repair ran 25 minutes on the same net and
+was stopped.
+
+The next try of the stage reached the repair, and then failed in the
+antenna repair, which may not add a diode to a net held with
+``set_dont_touch`` (ODB-0373 on ``channel_13_near``). Its report after the
+repair on the global routes read::
+
+   route: 0 gcells with overflow after the repair
+   worst slack max -1.807
+   worst slack min 0.097
+   place7302/X                             0.75    4.39   -3.64 (VIOLATED)
+   clkbuf_leaf_12_net270_regs/A            0.75    1.14   -0.39 (VIOLATED)
+   channel_47_far/A                        0.75    1.05   -0.30 (VIOLATED)
+
+Three kinds of miss show there. A placement buffer ended 410 um from where
+the repair left it (``max displacement 410.8 u``) and drives a long wire.
+The channel stretches reach their far buffer with 0.9 to 1.05 ns edges
+behind a buf_8. The top's register tree, whose edges were estimated before
+routing, reaches some leaf buffers with 1.09 to 1.14 ns edges on the global
+routes. The stage now releases the channel stretches for the diodes alone,
+drives them from a buf_16, and lists every cell that legalization moves
+more than 50 um after the repair, so that the next run can find the cause
+of the long move. The clock edges need the tree's upper levels resized on
+routed wires, which has not been done.

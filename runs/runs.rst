@@ -222,6 +222,19 @@ partition's timing model are estimates.
      -
      -
      - Closure after the architecture change
+   * - top-13
+     - dbf_top
+     - e3a0fc4 to the working tree after 5ac3c2e (global route stage)
+     - density 0.35, soft blockages beside the SRAMs; placed at +1.60,
+       clock tree in 73 minutes; global route with lower met3 to met5
+       reserves, 13 then 2 gcells over; repair on the global routes
+     - -0.042 (global routes, after the repair)
+     - -0.042
+     - -0.063
+     - 2 gcells
+     -
+     -
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -10,10 +10,10 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after placement](doc/images/dbf_top_place.png)
 
-The placed top of run top-11: the PLL in the southwest corner, the alignment
+The placed top of run top-13: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
-the east column.
+the east column. The strips beside the SRAMs hold no logic.
 
 ![dbf_beam after routing](doc/images/dbf_beam_route.png)
 
@@ -29,6 +29,8 @@ The routed partition of run beam-route-3, its cells coloured by unit.
   supply, scan and the hand-off views.
 - [Design review](doc/design_review.rst): findings R1 to R24 and the tests
   that cover them.
+- [Budgets](doc/budgets.rst): the port, clock and supply budgets of both
+  levels and the figures reached.
 - [Runs](runs/runs.rst): the table of runs and the records that decided
   something; [Closure after the architecture change](runs/closure.rst) is
   the latest.
@@ -59,10 +61,10 @@ command ports), so its figures describe the old top.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | not run on the new top, which is placed and has its clock tree (top-11); top-9 read FAIL | top-11, top-9 |
-| placed setup slack, dbf_top | not negative | +1.68 ns with estimated wires and ideal clocks | top-11 |
-| top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-11 |
-| clock insertion over both levels | 6.0 ns | 5.18 ns mean at the top's flops and partitions' flops up to about 5.45 ns at ss after the tree, with estimated wires | top-11 clock tree stage |
+| sign-off of dbf_top | SIGNOFF PASS | not run on the new top, which is globally routed (top-13) but not yet routed in detail; top-9 read FAIL | top-13, top-9 |
+| placed setup slack, dbf_top | not negative | +1.60 ns with estimated wires and ideal clocks; -0.042 ns setup and -0.063 ns hold on the global routes after their repair | top-13 |
+| top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
+| clock insertion over both levels | 6.0 ns | top's flops 4.45 to 5.73 ns (mean 5.17 ns), partitions' flops 5.18 to 5.33 ns by their view, at ss after the tree with estimated wires | top-13 clock tree stage |
 | clock skew over both levels | 0.7 ns | 1.274 ns at ss | top-9, own checks |
 | clock slew at the typical corner | 150 ps | 568 ps at the top | top-9 |
 | flat setup and hold over both levels | not negative | -0.199 ns setup at ss, +0.306 ns hold, every net annotated | top-9, own checks |
@@ -90,16 +92,22 @@ top's arithmetic.
 The partition is signed off: `signoff run signoff/dbf_beam.toml --record`
 reads SIGNOFF PASS on run beam-route-3, and its own checks pass. The design
 is not signed off, because the top of the new architecture has not yet been
-routed or run through sign-off. Run top-11 placed it, and run top-12 built
-its clock tree, but its global route stopped with 197 tracks of overflow at
-the west edge of the middle column (runs/closure.rst), which the next
-floorplan must relieve. Until then the top's rows in
-`signoff/pending` keep the figures of run top-9.
+routed in detail or run through sign-off. Run top-13 spread the top's logic
+(placement density 0.35, soft blockages over the strips beside the SRAMs),
+built its clock tree and routed it globally with 2 gcells of overflow, and
+its repair on the global routes left -0.042 ns setup and -0.063 ns hold
+(runs/closure.rst). The repair's long-wire buffers that fall in a halo or a
+channel are still legalized up to 415 um away, and the register tree's
+upper levels give 1.1 ns edges on routed wires. Until the top is routed the
+top's rows in `signoff/pending` keep the figures of run top-9.
 
 Open items:
 
-- The top's routing, sign-off, flat timing and clock checks on the new
-  floorplan.
+- The top's detailed routing, ECO stage (`make top-eco`, written but not
+  yet run), sign-off, LVS of the whole top, flat timing and clock checks on
+  the new floorplan.
+- The clock tree stage of the top takes 73 minutes, most of it in loops
+  that time every register once a round.
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (runs/closure.rst).
 - The hand-off flow (`make handoff`) and its Liberty check run, but not yet
@@ -108,8 +116,8 @@ Open items:
   `bcast_valid_q` reset, which no pin shows, and the reference clock mux's
   select, which only the scan shift simulation catches.
 - The PLL's Liberty views gave it 5.4 mW of leakage, which sign-off counted
-  on top of the specified 5.4 mW. The views now carry none; the top is to be
-  rebuilt on them.
+  on top of the specified 5.4 mW. The views now carry none, and run top-13
+  is built on them; its power has not been measured yet.
 - The bench applies the power-up reset twice: in two-state simulation a reset
   held from time zero gives the gated configuration registers no reset edge.
 
@@ -130,8 +138,8 @@ reset check, the partition flow through global placement with its checks,
 the floorplan and scan check and its self-test at both levels, the
 partition's scan shift simulation, the top's placement, the SRAM pin check
 on the placed top with its planted fault, and `signoff run --early` at both
-levels. It took 19 minutes at eight threads on a clean clone of commit
-b41788a.
+levels. It took 19 minutes at six threads on a clean clone of commit
+5ac3c2e.
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
 `make layouts` for both GDS files, and `make help` for the rest. Every stage
