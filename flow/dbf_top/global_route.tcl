@@ -47,6 +47,8 @@ puts "route: non-default rules taken off $ruled clock nets"
 
 # Drive every net that crosses the partition column from a buffer at each
 # mouth of its channel
+# A buf_8 at the near mouth left 0.9 to 1.05 ns at the far buffer's input
+# on the global routes of run top-13, against the 0.75 ns limit.
 # No cell can stand in a channel. Left to the repair, such a net got a small
 # buffer ahead of the channel and a 1.4 ns edge at its far end (runs top-9
 # and top-10). The channel stretch keeps exactly these two buffers.
@@ -110,7 +112,7 @@ foreach net $signal_nets {
   }
   set name channel_[incr crossing]
   set far [add_channel_buffer ${name}_far sky130_fd_sc_hd__buf_4 $net $far_loads $far_x $driver_y]
-  add_channel_buffer ${name}_near sky130_fd_sc_hd__buf_8 $net [list [$far findITerm A]] $near_x $driver_y
+  add_channel_buffer ${name}_near sky130_fd_sc_hd__buf_16 $net [list [$far findITerm A]] $near_x $driver_y
   set_dont_touch [get_nets ${name}_near]
 }
 global_connect
@@ -159,7 +161,26 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
-detailed_placement
+proc report_moves {label limit} {
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    set ::placed([$inst getName]) [list $x $y]
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    lassign $::placed([$inst getName]) x0 y0
+    set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$distance > $limit} {
+      puts [format "route: %s (%s) moved %.1f um from (%.1f, %.1f) by legalization after %s" [$inst getName] \
+        [[$inst getMaster] getName] $distance [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] $label]
+      incr moved
+    }
+  }
+  puts "route: $moved cells moved more than $limit um after $label"
+}
+report_moves "the repair" 50
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 check_overflow $reports/congestion_repair.rpt "the repair"
 
@@ -173,7 +194,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair antennas on the global routes, then slew and capacitance again
 # The diodes load the nets that they protect, and at a slew margin of 30%
 # they broke the limit at the top (run top-9).
+# The channel stretches are released for the diodes only
+set channel_nets [get_nets -quiet channel_*_near]
+unset_dont_touch $channel_nets
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+set_dont_touch $channel_nets
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
