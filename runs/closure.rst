@@ -334,3 +334,24 @@ drives them from a buf_16, and lists every cell that legalization moves
 more than 50 um after the repair, so that the next run can find the cause
 of the long move. The clock edges need the tree's upper levels resized on
 routed wires, which has not been done.
+
+The third try repaired on the global routes to -0.042 ns setup and
+-0.063 ns hold, with a few pins still over the slew limit (worst 1.20 ns at
+``place9420/A``, and 0.92 to 0.94 ns at two clock buffers of the register
+tree). Legalization after the repair moved 31 cells more than 50 um, every
+one a long-wire buffer of ``repair_design`` that the repair had stood in a
+place without rows: the east halo of the alignment SRAMs (x 520 to 610 um,
+moved 50 to 132 um) and the channels between the partitions (moved 108 to
+415 um)::
+
+   route: wire12252 (sky130_fd_sc_hd__buf_16) moved 415.4 um from (1904.9, 1218.6) by legalization after the repair
+   route: 31 cells moved more than 50 um after the repair
+
+The antenna repair then added 2,054 diodes, and the incremental global route
+that follows it had not ended after 40 minutes, so the run was stopped
+without a global-route database. Two changes are left for the next run:
+route the whole design again after the antenna repair instead of
+incrementally (the first route took 5 minutes), and keep ``repair_design``'s
+long-wire buffers out of the halos and channels, or remove and redo those
+that legalization moves far. Detailed routing, the ECO stage, sign-off and
+the routed figures of this record are still open.

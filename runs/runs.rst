@@ -227,7 +227,8 @@ partition's timing model are estimates.
      - e3a0fc4 to the working tree after 5ac3c2e (global route stage)
      - density 0.35, soft blockages beside the SRAMs; placed at +1.60,
        clock tree in 73 minutes; global route with lower met3 to met5
-       reserves, 13 then 2 gcells over; repair on the global routes
+       reserves, 13 then 2 gcells over; repair on the global routes;
+       stopped in the incremental route after 2,054 antenna diodes
      - -0.042 (global routes, after the repair)
      - -0.042
      - -0.063

@@ -96,7 +96,9 @@ routed in detail or run through sign-off. Run top-13 spread the top's logic
 (placement density 0.35, soft blockages over the strips beside the SRAMs),
 built its clock tree and routed it globally with 2 gcells of overflow, and
 its repair on the global routes left -0.042 ns setup and -0.063 ns hold
-(runs/closure.rst). The repair's long-wire buffers that fall in a halo or a
+(runs/closure.rst). The incremental global route after the antenna repair
+(2,054 diodes) had not ended after 40 minutes and was stopped, so the stage
+has no database yet. The repair's long-wire buffers that fall in a halo or a
 channel are still legalized up to 415 um away, and the register tree's
 upper levels give 1.1 ns edges on routed wires. Until the top is routed the
 top's rows in `signoff/pending` keep the figures of run top-9.
