@@ -64,15 +64,20 @@ export COEF_X = 760.0
 export BEAM_X = 1500.0
 
 # Power grid
-# The met4 pitch and offset put one strap pair into each strip of rows
-# beside a macro: west of the alignment SRAMs (x 5 to 30 um), between them
-# and the coefficient SRAMs (660 to 750 um), between those and the partitions
-# (1,458 to 1,500 um) and in the east strip (2,340 to 2,383 um). Rows there
-# would otherwise hold rails that no strap joins.
+# The met4 pitch and offset keep every core strap at least 16 um from each
+# macro edge (x 25, 40, 225, 519.8, 760, 1,443.1, 1,500 and 2,340 um), so that
+# no strap's via stacks stand beside a macro's pins. At a pitch of 54 um no
+# offset clears every edge by more than 3.9 um, and the old offset left a
+# strap 0.8 um from the partitions' east edge, beside 118 spacing violations
+# at their pins (run top-14). One pair runs in the strip between the
+# coefficient SRAMs and the partitions (x 1,461 to 1,470 um). The grid
+# generator adds the pairs of the strips that the pitch misses: west of the
+# alignment SRAMs (x 13.5 and 20.8 um) and in the east strip (x 2,360.4 and
+# 2,376.4 um), as a grid-only trial of this pitch showed.
 export PDN_MET4_WIDTH = 1.6
 export PDN_MET4_SPACING = 5.0
-export PDN_MET4_PITCH = 54.0
-export PDN_MET4_OFFSET = 15.0
+export PDN_MET4_PITCH = 61.0
+export PDN_MET4_OFFSET = 54.6
 export PDN_MET5_WIDTH = 3.2
 export PDN_MET5_PAIRS = 7
 export PDN_MET5_CLEARANCE = 2.0

@@ -42,8 +42,42 @@ proc measure {label} {
   return $figures
 }
 set found [measure "routed database, extracted"]
+
+# Clock nets whose extracted edges break sign-off's clock-pin slew limit
+# Sign-off holds every clock pin to 150 ps at the typical corner. The clock
+# pins of run top-14 read 1.41 to 1.55 times slower at the slow corner, which
+# the flow times, so 150 ps there is about 0.21 ns here; the split threshold
+# leaves 10 ps of that in hand. The old threshold of 0.65 ns, the flow's
+# own limit less its margin, left 279 clock pins of 41 nets over 150 ps.
+set clock_slew_limit 0.20
+proc pin_slew {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  return [get_property $pin slew_max]
+}
+# Only the clock pins of registers, clock gates and macros count, as at
+# sign-off. The tree's own buffers and inverters are held to the flow's limit.
+set slow_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match channel_* [$net getName]]} {
+    continue
+  }
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv|dlybuf)} $master]} {
+      set worst [expr {max($worst, [pin_slew [$iterm getName]])}]
+    }
+  }
+  if {$worst > $clock_slew_limit} {
+    lappend slow_clock_nets [list $net $worst]
+  }
+}
+puts [format "eco: %d clock nets with edges over %.2f ns" [llength $slow_clock_nets] $clock_slew_limit]
 if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
-    && [dict get $found slew] == 0 && [dict get $found capacitance] == 0} {
+    && [dict get $found slew] == 0 && [dict get $found capacitance] == 0 && [llength $slow_clock_nets] == 0} {
   puts "eco: nothing to repair"
   write_db $::env(FLOW_OUT)
   exit
@@ -51,7 +85,7 @@ if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
 report_check_types -max_slew -max_capacitance -violators
 
 # Keep the repair off the nets that cross the partition column
-# Each runs from a buf_8 at one mouth of its channel to a buf_4 at the other,
+# Each runs from a buf_16 at one mouth of its channel to a buf_8 at the other,
 # and no cell can stand in between.
 set held 0
 foreach net [$block getNets] {
@@ -77,13 +111,6 @@ global_route -start_incremental
 # (run top-14: 1.25 ns at the leaf buffers' inputs), and repair_design never
 # touches a clock net. Each load group of such a net gets a buf_16 midway
 # from the driver, and the new, shorter nets are routed afresh.
-proc pin_slew {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    return 0
-  }
-  return [get_property $pin slew_max]
-}
 proc centroid {loads} {
   set x 0
   set y 0
@@ -98,15 +125,11 @@ proc distance {load point} {
 }
 set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match channel_* [$net getName]]} {
-    continue
-  }
-  set worst 0
+foreach slow_net $slow_clock_nets {
+  lassign $slow_net net worst
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
-    set worst [expr {max($worst, [pin_slew [$iterm getName]])}]
     lassign [$iterm getAvgXY] - x y
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
@@ -114,7 +137,7 @@ foreach net [$block getNets] {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {$worst <= 0.65 || $driver eq "" || [llength $loads] == 0} {
+  if {$driver eq "" || [llength $loads] < 2} {
     continue
   }
 
@@ -176,12 +199,48 @@ if {[dict get $found hold] < 0} {
   repair_timing -hold -hold_margin 0.05
 }
 
-# Move only new and resized cells
+# Keep cells off the partitions' side edges
+# The partitions' met1 obstructions reach their edges, and the router put met1
+# within 0.14 um of them at the pins of flops that abut the east edge (54 met1
+# spacing violations of run top-15, x 2,340 um, y 1,828 to 1,897 um). Cells
+# within two sites of a side edge are moved out behind a hard blockage, which
+# stays until the rows are filled again.
+set edge_gap [ord::microns_to_dbu 0.92]
+set edge_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dbf_beam"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend edge_blockages [list [expr {[$box xMin] - $edge_gap}] [$box yMin] [$box xMin] [$box yMax] -1] \
+    [list [$box xMax] [$box yMin] [expr {[$box xMax] + $edge_gap}] [$box yMax] 1]
+}
+set edge_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge $edge_blockages {
+    lassign $edge x1 y1 x2 y2 side
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $side * $edge_gap}] $y
+      lappend edge_cells $inst
+      break
+    }
+  }
+}
+set edge_blocks [lmap edge $edge_blockages {odb::dbBlockage_create $block {*}[lrange $edge 0 3]}]
+puts "eco: [llength $edge_cells] cells moved off the partitions' side edges"
+
+# Move only new, resized and edge cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edge_cells $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -286,6 +345,10 @@ puts "eco: $diodes antenna diodes placed"
 check_antennas -report_file $reports/eco_antennas.log
 
 # Fill the rows again and connect the supplies
+# The edge blockages go first, since the wells need the fill beside the edges.
+foreach blockage $edge_blocks {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 set violations [check_placement -verbose]

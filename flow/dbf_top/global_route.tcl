@@ -108,6 +108,10 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
   # No cell can stand in a channel. Left to the repair, such a net got a small
   # buffer ahead of the channel and a 1.4 ns edge at its far end (runs top-9
   # and top-10). The channel stretch keeps exactly these two buffers.
+  # The far buffer is a buf_8: the 0.25 um2 gate of a buf_4 at the end of a
+  # met3 stretch broke the antenna rule on 8 stretches of run top-14 (a side
+  # area ratio of 5,540 against 4,721 with its diode); a buf_8 has three
+  # times the gate.
   proc beam_column {} {
     set x1 1e12
     set x2 0
@@ -170,7 +174,7 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
       set far_x [expr {$column_x2 + $mouth}]
     }
     set name channel_[incr crossing]
-    set far [add_channel_buffer ${name}_far sky130_fd_sc_hd__buf_4 $net $far_loads $far_x $driver_y]
+    set far [add_channel_buffer ${name}_far sky130_fd_sc_hd__buf_8 $net $far_loads $far_x $driver_y]
     add_channel_buffer ${name}_near sky130_fd_sc_hd__buf_16 $net [list [$far findITerm A]] $near_x $driver_y
     set_dont_touch [get_nets ${name}_near]
 
@@ -180,6 +184,42 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
     # far buffers edges of 0.8 ns.
     [$block findNet ${name}_near] setSigType CLOCK
   }
+
+  # Drive every long partition input from a buffer ahead of its pin
+  # The partitions' inputs, all on their west edge, get the gate area of
+  # 0.06 um2 given above, and a top wire of 200 to 390 um into such a pin
+  # broke the antenna rule with up to five diodes on it (20 of the 29 antenna
+  # nets of run top-14, coefficient inputs of u_beam1 and u_beam3 whose
+  # drivers stood in the row band). A buf_8 (0.74 um2 of gate) 20 um west of
+  # the pin takes the long wire, and leaves the pin's own wire short. The
+  # buffer stands clear of the partition's edge, whose last sites the pins'
+  # access needs.
+  set pin_reach [ord::microns_to_dbu 150]
+  set pin_gap [ord::microns_to_dbu 20]
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dbf_beam"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] - driver_x driver_y
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $pin_reach} {
+        continue
+      }
+      add_channel_buffer pin_[incr pin_buffers] sky130_fd_sc_hd__buf_8 $net [list $iterm] \
+        [expr {[[$inst getBBox] xMin] - $pin_gap}] $pin_y
+    }
+  }
+  puts "route: $pin_buffers partition inputs driven from a buffer 20 um ahead of the pin"
   global_connect
   detailed_placement
   puts "route: $crossing nets across the partition column driven from the channel mouths"
