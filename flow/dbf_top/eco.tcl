@@ -10,6 +10,9 @@ source flow/common/corners.tcl
 read_corner_libraries {slow fast}
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
+
+# Give the repairs wire estimates for the nets that they change
+set_corner_parasitics {slow fast}
 set reports $::env(FLOW_REPORTS)
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
@@ -43,13 +46,15 @@ proc measure {label} {
 }
 set found [measure "routed database, extracted"]
 
-# Clock nets whose extracted edges break sign-off's clock-pin slew limit
-# Sign-off holds every clock pin to 150 ps at the typical corner. The clock
-# pins of run top-14 read 1.41 to 1.55 times slower at the slow corner, which
-# the flow times, so 150 ps there is about 0.21 ns here; the split threshold
-# leaves 10 ps of that in hand. The old threshold of 0.65 ns, the flow's
-# own limit less its margin, left 279 clock pins of 41 nets over 150 ps.
-set clock_slew_limit 0.20
+# Clock nets whose extracted edges break the flow's slew limit
+# The split stays at the flow's limit less 0.1 ns. A split at 0.20 ns, the
+# slow-corner equal of sign-off's 150 ps clock-pin limit at the typical
+# corner, took 85 nets in run top-15 and left setup at -0.284 ns and hold at
+# -0.052 ns, since the repair saw the split nets without their wires.
+# Only leaf nets are split. A split of the register tree's root net moved the
+# clock of a schedule clock gate 0.5 ns earlier and left setup at -0.534 ns
+# (run top-15), so the upper levels keep their edges.
+set clock_slew_limit 0.65
 proc pin_slew {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -57,25 +62,24 @@ proc pin_slew {name} {
   }
   return [get_property $pin slew_max]
 }
-# Only the clock pins of registers, clock gates and macros count, as at
-# sign-off. The tree's own buffers and inverters are held to the flow's limit.
 set slow_clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match channel_* [$net getName]]} {
     continue
   }
   set worst 0
+  set leaf 1
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv|dlybuf)} $master]} {
-      set worst [expr {max($worst, [pin_slew [$iterm getName]])}]
+    set worst [expr {max($worst, [pin_slew [$iterm getName]])}]
+    if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv|dlybuf)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
     }
   }
-  if {$worst > $clock_slew_limit} {
+  if {$worst > $clock_slew_limit && $leaf} {
     lappend slow_clock_nets [list $net $worst]
   }
 }
-puts [format "eco: %d clock nets with edges over %.2f ns" [llength $slow_clock_nets] $clock_slew_limit]
+puts [format "eco: %d leaf clock nets with edges over %.2f ns" [llength $slow_clock_nets] $clock_slew_limit]
 if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
     && [dict get $found slew] == 0 && [dict get $found capacitance] == 0 && [llength $slow_clock_nets] == 0} {
   puts "eco: nothing to repair"
@@ -267,7 +271,12 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   odb::dbWire_destroy [$net getWire]
 }
-set new_cells [expr {[llength [$block getInsts]] - [array size before]}]
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} {
+    incr new_cells
+  }
+}
 puts "eco: $new_cells cells added, wires taken off [dict size $touched] nets"
 
 # Route the touched nets again
