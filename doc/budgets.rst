@@ -8,9 +8,8 @@ specification covers a path, the clock or the supply across both levels, it
 is shared out between them, and each level is signed off against its own
 share. The partition's figures below come from run beam-route-3, whose
 recorded sign-off reads SIGNOFF PASS. The top of the present architecture has
-been routed in run top-14, whose sign-off reads FAIL (runs/closure.rst), and
-its column gives that run's figures. Where sign-off could not read the run's
-netlist, the column says so.
+been routed in run top-15, whose sign-off reads FAIL (runs/closure.rst), and
+its column gives that run's figures.
 
 Top-level ports
 ---------------
@@ -37,20 +36,20 @@ period gives the shift column.
    * - ``elem_valid``, ``elem_first``, ``elem_data`` in, ``elem_ready`` out
      - 4.5 ns
      - 7.26 ns, 35.14 ns
-     - setup and hold pass at every corner in sign-off (run top-14)
+     - setup and hold pass at every corner in sign-off (run top-15)
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data`` in, ``cmd_ready``,
        ``rsp_valid``, ``rsp_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-14)
+     - setup and hold pass at every corner in sign-off (run top-15)
    * - ``beam_valid``, ``beam_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-14)
+     - setup and hold pass at every corner in sign-off (run top-15)
    * - ``scan_in``, ``scan_out``
      - 4.848 ns in func, 16 ns in shift
      - 6.912 ns, 23.64 ns
-     - setup and hold pass at every corner in sign-off (run top-14)
+     - setup and hold pass at every corner in sign-off (run top-15)
 
 The budgets count from the mean clock arrival at the top's own registers.
 Once the clock tree is built, the SDC takes as reference pin the register
@@ -103,22 +102,24 @@ in both modes.
      - 7.76 ns, 35.64 ns
      - within the worst of all paths, +1.128 ns setup at ss, +0.082 ns
        hold at ff
-     - fail: ``u_beam3`` hold, the top's share 0.055 ns short at ss and 0.058 ns at ff; the other copies pass
+     - pass in every copy at ss and ff (run top-15)
    * - ``coef_valid``, ``coef_index``, ``coef_data``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - within the worst of all paths
-     - pass in every copy at ss and ff
+     - pass in every copy at ss and ff (run top-15)
    * - ``rst_n``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - recovery +4.387 ns at ss, removal +0.224 ns at ff
-     - pass in every copy at ss and ff
+     - pass in every copy at ss and ff (run top-15)
    * - ``beam_valid``, ``beam_data``
      - 6.5 ns
      - 5.26 ns, 33.14 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
-     - pass in every copy at ss and ff
+     - fail (run top-15): the top's share 0.76, 0.67 and 0.16 ns short in
+       setup at ss in ``u_beam0`` to ``u_beam2``, and up to 0.18 ns in hold;
+       ``u_beam3`` passes
 
 The partition's scan pins have the same 40% as the top's. The partition alone
 counts its budgets from the mean arrival at its own flops. In the top, the
@@ -149,7 +150,7 @@ pins. Their budget in the partition is the same 0.4 of the period as the
 top's own pin budget, so it leaves the top nothing for its wires and buffers
 between the pin and the partition (about 2.4 ns at ss), and the top's part of
 these groups fails by design in ``func`` mode. Flat, these paths keep over
-1.3 ns of slack. The fix is a larger scan budget in the partition's
+0.7 ns of slack (run top-15). The fix is a larger scan budget in the partition's
 constraints, which needs a new partition run.
 
 Clock insertion and skew
@@ -190,21 +191,21 @@ registers and SRAMs.
    * - PLL output to every flop and SRAM clock pin, ss
      - 6.0 ns
      -
-     - 5.891 ns (run top-14, own clock tree check)
+     - fail: 6.639 ns (run top-15, own clock tree check)
    * - skew over both levels, every corner
      - 0.7 ns
      - 0.50 ns within the partition at ss
-     - fail: 1.248 ns at ss, 0.757 ns at tt; 0.492 ns at ff
+     - fail: 1.758 ns at ss, 0.944 ns at tt; 0.565 ns at ff (run top-15)
    * - port registers from their level's mean
      - top 0.5 ns (the larger of 3% of the period and 500 ps, with
        macros), partition 0.3 ns (2% and 300 ps, without), 1.2 and 0.8 ns
        in shift
      - 0.189 ns at ss
-     - fail at ss: 0.569 ns (``u_cmd_port.skid_data_q[20]``), in sign-off
+     - fail at ss: 0.514 ns (``u_cmd_port.link_data[6]``), in sign-off of run top-15
    * - ``core_clk_out`` from the mean of the port registers, every corner
      - 0.7 ns
      -
-     - +0.186 ns at ss, -0.064 ns at tt, -0.061 ns at ff
+     - -0.260 ns at ss, -0.308 ns at tt, -0.207 ns at ff (run top-15)
 
 The partition's miss of its 2.0 ns share is open, and the top's tree allows
 for the measured figure. With estimated wires, the clock tree stage of runs
@@ -240,12 +241,12 @@ millivolt figures are at the nominal 1.8 V.
    * - top, ``vccd1`` and ``vssd1``
      - 2.0% (36 mV)
      -
-     - not measured: sign-off could not read the netlist of run top-14
+     - 0.111% (1.99 mV) and 0.104% (1.87 mV), run top-15
    * - both levels, per core rail
      - 3% (54 mV)
      -
-     - not measured
+     - 0.126% on ``vccd1``, the two levels' figures added
    * - PLL, ``vdda_pll`` and ``vssa_pll``
      - 2% (36 mV) at 3 mA
      -
-     - 0.0077% at 3 mA (run top-14, own PLL check)
+     - 0.0077% at 3 mA (run top-15, own PLL check)

@@ -112,7 +112,7 @@ other clock of the chip. ``core_clk_out`` comes from a leaf of the block's
 tree that is balanced to the mean clock arrival at the port registers, so
 the edge you see there is the edge that the budgets count from. In scan
 shift the same pin carries ``test_clk``. The figures below are those of run
-top-14, which is not signed off.
+top-15, which is not signed off.
 
 .. list-table:: core_clk_out latency
    :header-rows: 1
@@ -122,17 +122,17 @@ top-14, which is not signed off.
      - PLL output to the port registers (mean)
      - difference (limit 0.7 ns)
    * - ss_100C_1v60
-     - 5.259 ns
-     - 5.073 ns
-     - +0.186 ns
+     - 5.249 ns
+     - 5.509 ns
+     - -0.260 ns
    * - tt_025C_1v80
-     - 2.785 ns
-     - 2.849 ns
-     - -0.064 ns
+     - 2.778 ns
+     - 3.086 ns
+     - -0.308 ns
    * - ff_n40C_1v95
-     - 1.828 ns
-     - 1.889 ns
-     - -0.061 ns
+     - 1.824 ns
+     - 2.031 ns
+     - -0.207 ns
 
 Resets
 ------
@@ -199,7 +199,7 @@ runs to the PLL in wide met4 and met5 wires.
    * - static drop inside the block, limit
      - 2% (36 mV)
    * - static drop inside the block, measured
-     - 0.0077% (0.07 mV), run top-14
+     - 0.0077% (0.07 mV), run top-15
 
 Give the pair a clean supply of its own, kept apart from the core supply up
 to the pins. The block's 2% covers only its own wires from the pins to the
@@ -222,10 +222,10 @@ partition, and the analysis counts 8 mW for each SRAM.
      - value
    * - power on the workload (typical corner)
      -
-     - not measured: sign-off could not read the netlist of run top-14
+     - 96.86 mW, run top-15
    * - static drop of the top, ``vccd1`` and ``vssd1``
      - 2.0%
-     - not measured: sign-off could not read the netlist of run top-14
+     - 0.111% (1.99 mV) and 0.104% (1.87 mV), run top-15
    * - static drop inside a partition
      - 1.0%
      - 0.02% on ``vccd1`` (0.27 mV), run beam-route-3

@@ -614,3 +614,210 @@ with the databases as inputs):
 
 The scan shift simulation, the SRAM pin check and the four-state check were
 not run on these databases.
+
+Top run 15: grid, partition inputs and side edges
+-------------------------------------------------
+
+Run top-15 rebuilds the top from synthesis at 1f9d7a0 and c4b0bc6
+(``make top-gds``, eight threads). Its synthesis, placement and clock tree
+match those of run top-13 figure for figure (setup +0.353 ns and hold
++0.120 ns after the tree, 66 minutes). Three classes of run top-14 are
+fixed at their cause.
+
+Cause and fix, met4 strap. At a pitch of 54 um no offset keeps the core's
+met4 straps more than 3.9 um from every macro edge. The grid now has a pitch
+of 61 um from an offset of 54.6 um, which keeps every strap at least 16 um
+from the edges at x 25, 40, 225, 519.8, 760, 1,443.1, 1,500 and 2,340 um. A
+grid-only trial on the floorplan database showed the straps, with the grid
+generator's own pairs in the strips that the pitch misses::
+
+   met4 straps near the partitions: 1461.40 1468.00 (strip west of the column), 2360.38 2376.40 (east strip)
+
+Cause and fix, antennas. The partition inputs carry the assumed gate area of
+0.06 um2, and the 20 failing ones were driven from 200 to 390 um away.
+Every partition input whose driver stands more than 150 um from its pin now
+gets a buf_8 20 um west of the pin (90 of them). Each channel's far buffer is
+a buf_8, whose gate is three times that of the buf_4 that broke the rule on
+eight stretches.
+
+Cause and fix, side edges. The first detailed route of run top-15 left 54
+met1 spacing violations, every one at x 2,340.0 um between y 1,828 and
+1,897 um::
+
+   bbox = (2340.0000, 1842.5150) - (2340.1050, 1842.7450) on Layer met1
+
+The partition's met1 obstruction reaches its edge, and flops of the command
+port that abut the edge (``u_cmd_port.link_data[14]``, a sedfxtp_4) got pin
+access within 0.14 um of it. Of the cells that stood within two sites of a
+partition's side edge, 55 on the east and 52 on the west, the ECO now moves
+every one out behind a hard blockage (99 cells, largest move 76 um), and
+takes the blockage off before the fill.
+
+.. list-table:: Routed top of runs top-14 and top-15, at the flow's corners
+   :header-rows: 1
+
+   * - figure
+     - top-14
+     - top-15
+   * - global route, setup and hold at the end
+     - +0.201 and +0.051 ns
+     - +0.008 and +0.073 ns
+   * - detailed route, time and violations left
+     - 37 minutes, 118
+     - 17 minutes, 54 (all at the side edge)
+   * - ECO, setup and hold, extracted
+     - +0.435 and +0.050 ns
+     - +0.001 and +0.029 ns
+   * - router violations after the ECO
+     - 124
+     - 0
+   * - antenna pins left by the flow's own check
+     - 29
+     - 0
+   * - pins over the flow's slew limit (0.75 ns)
+     - 0
+     - 14
+
+Setup came out 0.43 ns lower than in run top-14. The worst path runs from
+``u_cmd.write_address[11]`` through 15 long-wire buffers to the clock gate
+of ``u_sched.gen_entry[21]`` (10.3 ns of data path). It is met only because
+the slow root net of the register tree (0.97 ns edges) delays that gate's
+clock, as the fifth trial below shows.
+
+The ECO stage was run six times on the same routed database; the stage
+rejects a result whose extracted slack is worse than it found, and did so
+three times:
+
+.. list-table:: ECO trials of run top-15 (found: setup +0.006 ns, hold -0.030 ns, 12 slew violations)
+   :header-rows: 1
+
+   * - clock nets split
+     - result
+   * - every clock net with a pin over 0.20 ns at ss (133 nets)
+     - stopped by hand before the repair
+   * - register clock pins over 0.20 ns at ss (83 nets)
+     - setup -0.008 ns, hold -0.062 ns: rejected
+   * - the same, repair after every split, channel stretches routed again
+       on met3 to met5
+     - stopped with RSZ-0089: the stage had no wire estimates for the
+       setup repair
+   * - the same, with wire estimates (85 nets)
+     - setup -0.284 ns, hold -0.052 ns: rejected
+   * - every clock net over 0.65 ns (9 nets, the register tree's root
+       among them)
+     - setup -0.534 ns, hold -0.010 ns: rejected; the root's split moved the
+       clock of the schedule's gate 0.5 ns earlier
+   * - leaf clock nets over 0.65 ns (5 nets, 10 buffers)
+     - setup +0.001 ns, hold +0.029 ns, 14 slew violations: kept
+
+The route again of the slow channel stretches on met3 to met5 left their
+edges as they were (``channel_83_far_buffer/A`` at 1.16 ns), so it was taken
+out. The 14 pins over the flow's slew limit are six channel far buffers
+(0.78 to 1.16 ns), the register tree's root and first level (0.84 to
+0.97 ns), the trunk branch of ``u_beam2`` and a few long signal nets. The
+global router put those channel stretches on met1 and met2 although they
+are typed as clock nets (``channel_83_near``: met1 913 um, met2 982 um),
+which the guides of the first global route already show. The split of
+clock nets at sign-off's typical-corner limit needs a second repair round
+on the extracted routes of the split nets.
+
+Sign-off of run top-15
+----------------------
+
+The whole sign-off ran on the final database of run top-15 and its GDS
+(``signoff run signoff/dbf_top.toml -j 8 --record``, 28 minutes)::
+
+   SIGNOFF FAIL dbf_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, antenna, power, ir, lvs, parasitics, electrical, record; open: drc, clocks
+
+Every failure but ``electrical`` came from pending rows of run top-14 under
+which nothing failed any more, and those rows are removed. With the netlist
+names fixed, the netlist checks (rtl, structure, equiv, crossings, gatesim,
+power and ir) pass. Routing, antennas and parasitics pass, and LVS of the
+whole layout passes in 548 s (242,241 instances, 21,499 nets, 256 ports).
+
+.. list-table:: Sign-off of the top, runs top-14 and top-15
+   :header-rows: 1
+
+   * - check
+     - top-14
+     - top-15
+   * - setup at ss, func
+     - pass
+     - pass, +0.008 ns
+   * - hold at ff, func
+     - pass
+     - pass, +0.026 ns
+   * - slew at ss (0.75 ns)
+     - pass
+     - 14 pins over, worst 1.16 ns (``channel_83_far_buffer/A``)
+   * - clock-pin slew at tt (150 ps)
+     - 420.8 ps, 272 pins
+     - 504.5 ps, 205 pins
+   * - port skew at ss (0.5 ns)
+     - 0.569 ns
+     - 0.514 ns, ``u_cmd_port.link_data[6]``
+   * - router violations and shorts
+     - 43 and 2
+     - 0 and 0
+   * - DRC
+     - 30 markers
+     - 2 m1.2 markers at the east edge of ``u_beam1`` and ``u_beam3``
+   * - antenna
+     - 29 nets
+     - pass
+   * - LVS
+     - the two shorts
+     - pass
+   * - static drop, vccd1 and vssd1 (2%)
+     - not read
+     - 0.111% and 0.104%
+   * - power on the workload at tt
+     - not read
+     - 96.86 mW
+
+The two DRC markers lie where a top met1 wire ends 0.02 um east of a
+partition's east edge and the partition's own met1 lies 0.11 um inside it,
+0.13 um apart against 0.14 um. The partition's abstract does not show that
+shape to the router, so the top needs a met1 routing blockage of a few tenths
+of a micron along the partitions' side edges.
+
+The project's own checks ran on the same databases (``make own-checks-top``,
+eight and a half minutes), and so did the scan shift simulation, the SRAM
+pin check and the four-state check:
+
+.. list-table:: Own checks of run top-15
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat setup, hold, recovery and removal, func and shift, ss and ff
+     - pass: +0.008 ns setup at ss, +0.026 ns hold at ff; every loaded net
+       of both levels annotated
+   * - partition port budgets, flat against alone
+     - fail: the beam outputs of ``u_beam0`` to ``u_beam2`` (the top's
+       share 0.16 to 0.76 ns short in setup and up to 0.18 ns in hold at
+       ss, up to 0.05 ns in hold at ff), and the scan groups of every copy
+       by design of the budget; the broadcast hold of ``u_beam3`` now
+       passes, and so does every other group
+   * - insertion over both levels at ss (6.0 ns)
+     - fail: 6.639 ns to ``u_sched.gen_entry[16].entry_value_q[7]``
+   * - skew over both levels (0.7 ns)
+     - fail: 1.758 ns at ss and 0.944 ns at tt; 0.565 ns at ff
+   * - ``core_clk_out`` against the port registers
+     - pass: 5.249 ns against a mean of 5.509 ns at ss
+   * - hold buffers (8%)
+     - pass: 2.66% of the top's cell area
+   * - PLL halo, straps and supply drop
+     - pass
+   * - scan shift simulation, 21 chains of the final netlists
+     - pass
+   * - SRAM pin check, six SRAMs
+     - pass: 338 input pins traced
+   * - four-state check
+     - pass
+
+The beam outputs leave the partitions' east edge, where the ECO moved the
+cells that stood within two sites of the edge, and their budgets passed in
+run top-14. Whether those moves or the slower east strip cost the margin was
+not traced. The latest flop at ss (6.639 ns) sits behind one of the five leaf
+nets that the ECO split, which puts a buf_16 stage into that leaf.

@@ -251,6 +251,21 @@ partition's timing model are estimates.
      - 124
      - 332,764
      - Closure after the architecture change
+   * - top-15
+     - dbf_top
+     - 1f9d7a0 to c4b0bc6, from synthesis
+     - met4 grid at a pitch of 61 um, buffers ahead of long partition
+       inputs, cells moved off the partitions' side edges; ECO split five
+       leaf clock nets; whole sign-off FAIL (slew of six channel stretches
+       and the tree's root; open: clock-pin slew at tt, port skew, two DRC
+       markers); LVS, antennas and the netlist checks pass
+     - +0.008 (extracted)
+     - 0.000
+     - +0.026 (ff)
+     - 0 gcells
+     - 2
+     - 305,029
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-14: the PLL in the southwest corner, the alignment
+The routed top of run top-15: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -43,9 +43,8 @@ project's own checks, and `make handoff` writes the hand-off views.
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-14 is the first routed top of the
-present architecture. Rows that name run top-9 give figures of the old top,
-built before the architecture change.
+view, so they are estimates. Run top-15 is the latest routed top of the
+present architecture.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,22 +60,22 @@ built before the architecture change.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | FAIL: netlist names, router violations at the partitions' east edge, 29 antenna nets, clock slew at tt, port skew | top-14 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off; +0.435 ns at ss and +0.050 ns hold at ff in the flow | top-14 |
-| top slew and capacitance | no violation | none at any corner | top-14 |
-| top router violations, DRC, antennas | 0 | 43 and 2 shorts, 30 markers, 29 nets | top-14 |
-| LVS of the whole top | pass | only the two router shorts, in 503 s | top-14 |
+| sign-off of dbf_top | SIGNOFF PASS | FAIL: slew of six channel stretches and the clock tree's root; open: clock-pin slew at tt, port skew, two DRC markers | top-15 |
+| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.008 ns at ss, hold +0.026 ns at ff | top-15 |
+| top slew and capacitance | no violation | 14 pins over 0.75 ns at ss (worst 1.16 ns), 1 at tt; no capacitance violation | top-15 |
+| top router violations, DRC, antennas | 0 | 0, 2 markers (m1.2), 0 | top-15 |
+| LVS of the whole top | pass | pass, in 548 s | top-15 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 5.891 ns at ss | top-14, own checks |
-| clock skew over both levels | 0.7 ns | 1.248 ns at ss, 0.757 ns at tt, 0.492 ns at ff | top-14, own checks |
-| port skew | 0.5 ns at ss | 0.569 ns | top-14 |
-| `core_clk_out` against the port registers | 0.7 ns | 5.259 ns against a mean of 5.073 ns at ss | top-14, own checks |
-| clock slew at the typical corner | 150 ps | 420.8 ps at the top, 272 of 4,655 pins over | top-14 |
-| flat setup and hold over both levels | not negative | +0.435 ns setup at ss, +0.050 ns hold at ff; 160 nets with partial parasitics | top-14, own checks |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget) and `u_beam3`'s broadcast hold (0.055 ns short) | top-14, own checks |
-| static drop of the top | 2.0% | 0.128% vccd1, 0.118% vssd1 on the old top; not measured on top-14, whose netlist sign-off could not read | top-9 |
-| PLL supply drop at 3 mA | 2% | 0.0077% | top-14, own checks |
-| hold buffers | under 8% of cell area | 2.84% of the top; 0.85% of the old partition | top-14, top-9, own checks |
+| clock insertion over both levels | 6.0 ns | 6.639 ns at ss | top-15, own checks |
+| clock skew over both levels | 0.7 ns | 1.758 ns at ss, 0.944 ns at tt, 0.565 ns at ff | top-15, own checks |
+| port skew | 0.5 ns at ss | 0.514 ns | top-15 |
+| `core_clk_out` against the port registers | 0.7 ns | 5.249 ns against a mean of 5.509 ns at ss | top-15, own checks |
+| clock slew at the typical corner | 150 ps | 504.5 ps at the top, 205 of 4,655 pins over | top-15 |
+| flat setup and hold over both levels | not negative | +0.008 ns setup at ss, +0.026 ns hold at ff, every net annotated | top-15, own checks |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget) and the beam outputs of `u_beam0` to `u_beam2` (0.16 to 0.76 ns short in setup at ss) | top-15, own checks |
+| static drop of the top | 2.0% | 0.111% vccd1, 0.104% vssd1 | top-15 |
+| PLL supply drop at 3 mA | 2% | 0.0077% | top-15, own checks |
+| hold buffers | under 8% of cell area | 2.66% of the top | top-15, own checks |
 
 ## Outline
 
@@ -97,36 +96,37 @@ top's arithmetic.
 
 The partition is signed off: `signoff run signoff/dbf_beam.toml --record`
 reads SIGNOFF PASS on run beam-route-3, and its own checks pass. The design
-is not signed off. Run top-14 routed the top of the new architecture for the
-first time and ran the whole sign-off on it, which reads FAIL
-(runs/closure.rst, Sign-off of run top-14). Timing, slew and capacitance pass
-at every corner, and LVS of the whole layout finds only two router shorts.
+is not signed off. Run top-15 rebuilt the top with a power grid whose met4
+straps keep clear of every macro edge, buffers ahead of the long partition
+inputs and an ECO that moves cells off the partitions' side edges. Its whole
+sign-off reads FAIL on the slew check alone, with clock slew, port skew and
+two DRC markers open (runs/closure.rst, Sign-off of run top-15). Setup and
+hold, routing, antennas, LVS of the whole layout, IR drop, power and the
+netlist checks pass, and so do flat timing over both levels, the scan shift
+simulation on all 21 chains, the SRAM pin check and the four-state check.
 
 Open items:
 
-- Each channel buffer and each clock-split buffer shared its name with its
-  net, so sign-off could not read the final netlist (rtl, structure, equiv,
-  crossings, gatesim, power and ir) and 160 nets kept only part of their
-  parasitics. The flow now names them apart, but has not been rerun.
-- A met4 core strap 0.8 um east of the partitions' edge leaves 43 spacing
-  violations and 2 shorts there. A macro halo of 6 um in the grid was tried
-  and withdrawn: it drew core straps into the partitions, which the
-  project's floorplan check reported. The fix changes the grid and reruns
-  the top from its grid stage.
-- 29 antenna nets, on partition input pins and channel stretches, that a
-  diode cannot repair.
-- Clock-pin slew at tt (420.8 ps on 272 pins against 150 ps), port skew at ss
-  (0.569 ns against 0.5 ns) and skew over both levels (1.248 ns at ss against
-  0.7 ns).
-- The partition's scan budget leaves the top nothing for its wires to the
-  partitions (Budgets), and `u_beam3`'s broadcast hold takes 0.055 ns more
-  than the top's share.
+- Six channel stretches run on met1 and met2 although they are typed as
+  clock nets, and reach their far buffers with 0.78 to 1.16 ns edges; the
+  register tree's root and first level have 0.84 to 0.97 ns edges, which the
+  ECO leaves, because a split of the root cost 0.5 ns of setup.
+- Clock-pin slew at tt (504.5 ps on 205 pins against 150 ps): a split of
+  the slow leaf nets at that limit broke setup in the ECO, which repairs
+  them without their wires.
+- Port skew at ss (0.514 ns against 0.5 ns), skew over both levels
+  (1.758 ns at ss against 0.7 ns) and insertion over both levels (6.639 ns
+  at ss against 6.0 ns).
+- Two m1.2 markers where top wires end beside the partitions' east edge.
+- The beam outputs of three partitions take 0.16 to 0.76 ns more than the
+  top's share. The partition's scan budget leaves the top nothing for its
+  wires to the partitions (Budgets).
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (runs/closure.rst).
-- The clock tree stage of the top takes 73 minutes, most of it in loops
-  that time every register once a round.
-- The scan shift simulation, the SRAM pin check and the four-state check
-  have not been run on the routed top of run top-14.
+- The top's worst path (+0.008 ns) runs from the command decoder through 15
+  long-wire buffers to a schedule clock gate.
+- The clock tree stage of the top takes 66 to 73 minutes, most of it in
+  loops that time every register once a round.
 - The hand-off flow (`make handoff`) and its Liberty check run, but not yet
   on final databases that sign-off accepts, and the release has not been
   made.
