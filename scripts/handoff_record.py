@@ -206,8 +206,7 @@ def main():
         check = read_check(path)
         added = re.search(r"(\S+) ps added to the setup arc of (\S+) from (\S+)", check["perturbed"])
         target = check["perturbed_arc"]
-        hit = [arc for arc in check["arcs"] if target and arc[0] == target[0] and arc[1] == target[1]
-               and arc[3] == target[3]]
+        hit = [arc for arc in check["arcs"] if target and arc[:4] == target[:4]]
         others = sorted(" ".join(arc[:4]) for arc in check["arcs"] if arc[7] == "FAIL" and arc not in hit)
         before = sorted(" ".join(arc[:4]) for arc in clean.get(corner, {"arcs": []})["arcs"] if arc[7] == "FAIL")
         if added and hit and hit[0][7] == "FAIL":

@@ -127,9 +127,9 @@ Open items:
   long-wire buffers to a schedule clock gate.
 - The clock tree stage of the top takes 66 to 73 minutes, most of it in
   loops that time every register once a round.
-- The hand-off flow (`make handoff`) and its Liberty check run, but not yet
-  on final databases that sign-off accepts, and the release has not been
-  made.
+- The hand-off views of run top-15 and their Liberty check (every port arc
+  within 50 ps at ss, tt and ff) are recorded in runs/handoff.rst, but these
+  databases are not signed off, and the release has not been made.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (runs/mutants.rst).
 - The bench applies the power-up reset twice: in two-state simulation a reset
