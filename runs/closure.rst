@@ -821,3 +821,61 @@ cells that stood within two sites of the edge, and their budgets passed in
 run top-14. Whether those moves or the slower east strip cost the margin was
 not traced. The latest flop at ss (6.639 ns) sits behind one of the five leaf
 nets that the ECO split, which puts a buf_16 stage into that leaf.
+
+Top clock tree: cause of the spread
+-----------------------------------
+
+The spread of the top's own flops after the clock tree (4.454 to 5.727 ns at
+ss on placement parasitics, runs top-13 to top-15) was traced on the clock
+tree database of run top-14, and a changed balancing was tried on the
+placement of run top-15 outside the flow. Three causes add up:
+
+- The tree builder stands the clock gates in the middle of their flops,
+  some of them inside a coefficient SRAM (the gates of
+  ``u_sched.gen_entry[16]`` to ``[23]`` at y 965 um, inside ``u_coef1``), and
+  the stage legalizes only at its end, after every delay has been balanced.
+  That legalization moved 295 of 751 clock cells more than 5 um, gates up to
+  230 um and wire repeaters up to 418 um. The group means, balanced to 4.765
+  to 4.935 ns, spread from 4.681 to 5.610 ns in the database.
+- The repeaters of the long clock wires (33 buffers in 27 nets) come after
+  the tree is balanced. The 197 flops with two of them on their branch, in
+  the south-west beside the PLL and in the east strip, are clocked 5.621 to
+  5.727 ns, and they hold the late port registers.
+- Inside a gated group the flops spread by up to 0.48 ns, which balancing by
+  group mean cannot remove.
+
+A trial that legalizes after the tree builder and after every balancing
+pass, and pads every clock cell by the smallest gap of the sinks below it
+instead of padding whole groups, gave these figures on placement parasitics.
+It ran to the end of its balancing only, so the partitions were not padded,
+and the figures over both levels are not measured:
+
+.. list-table:: Top's own flops after the clock tree, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - flow (run top-14)
+     - trial, legalized as built
+     - trial, balanced by cell
+   * - spread at ss
+     - 1.273 ns
+     - 0.869 ns
+     - 0.371 ns
+   * - spread at ff
+     - 0.501 ns
+     - 0.284 ns
+     - 0.167 ns
+   * - port registers from the mean at ss
+     - 0.561 ns
+     - 0.222 ns
+     - 0.138 ns
+   * - worst clock-pin slew at ss
+     - 612 ps
+     - 612 ps
+     - 612 ps
+
+The balancing by cell is not in the flow yet: it needs a whole run of the
+top from its clock tree, with the partitions padded, before the figures over
+both levels and the routed slack can be judged. It leaves the clock-pin slew
+as it was, and the trunk and branches of the plan's clock tree for the top's
+own flops are not in it.
