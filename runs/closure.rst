@@ -775,11 +775,13 @@ whole layout passes in 548 s (242,241 instances, 21,499 nets, 256 ports).
      - not read
      - 96.86 mW
 
-The two DRC markers lie where a top met1 wire ends 0.02 um east of a
-partition's east edge and the partition's own met1 lies 0.11 um inside it,
-0.13 um apart against 0.14 um. The partition's abstract does not show that
-shape to the router, so the top needs a met1 routing blockage of a few tenths
-of a micron along the partitions' side edges.
+The two DRC markers are the same two as in run top-14. Each lies on a row
+line of the east strip (y 1,977.44 um), where the met1 rail of the strip's
+first row starts at the partition's east edge (x 2,340.02 um) and a met1
+shape inside ``u_beam3`` or ``u_beam1`` at its local y 158.5 um lies 0.13 um
+away, against 0.14 um. ``u_beam0`` and ``u_beam2`` sit half a row apart from
+the row grid and show none. The east strip's rows need to start a site or
+two east of the edge, which reruns the top from its floorplan.
 
 The project's own checks ran on the same databases (``make own-checks-top``,
 eight and a half minutes), and so did the scan shift simulation, the SRAM

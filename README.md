@@ -117,7 +117,8 @@ Open items:
 - Port skew at ss (0.514 ns against 0.5 ns), skew over both levels
   (1.758 ns at ss against 0.7 ns) and insertion over both levels (6.639 ns
   at ss against 6.0 ns).
-- Two m1.2 markers where top wires end beside the partitions' east edge.
+- Two m1.2 markers where the east strip's met1 row rails start at the
+  partitions' east edge, 0.13 um from a shape inside two of the partitions.
 - The beam outputs of three partitions take 0.16 to 0.76 ns more than the
   top's share. The partition's scan budget leaves the top nothing for its
   wires to the partitions (Budgets).
