@@ -179,10 +179,16 @@ foreach sram [list $align_a $align_b] {
 puts "soft blockages: [llength [$block getBlockages]]"
 
 # Give the partitions a halo of half a channel above and below, so that no
-# row runs through a channel or past the column's ends.
+# row runs through a channel or past the column's ends, and of two sites on
+# their west and east sides. Rows cut flush with a side edge left the first
+# row's met1 rail 0.13 um from a met1 shape inside u_beam1 and u_beam3, against
+# the 0.14 um of rule m1.2 (runs top-14 and top-15, two markers each), and
+# cells in the last sites broke met1 spacing there (54 router violations of
+# run top-15).
 set half_channel [um [expr {$channel / 2.0}]]
+set side_halo [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 foreach beam $beams {
-  odb::dbBox_create $beam 0 $half_channel 0 $half_channel
+  odb::dbBox_create $beam $side_halo $half_channel $side_halo $half_channel
 }
 
 # Rows in the west column, the row bands and the east strip
