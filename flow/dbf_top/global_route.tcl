@@ -44,6 +44,31 @@ proc check_overflow {report step} {
   }
 }
 
+# Report the stretches across the partition column that the global router
+# put on met1 and met2 for more than 100 um
+proc report_stretch_layers {} {
+  set low 0
+  set count 0
+  foreach net [$::block getNets] {
+    if {![string match channel_*_near [$net getName]]} {
+      continue
+    }
+    incr count
+    set length 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {met1 met2}} {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+      }
+    }
+    if {$length > [ord::microns_to_dbu 100]} {
+      puts [format "route: %s has %.0f um of met1 and met2 guides" [$net getName] [ord::dbu_to_microns $length]]
+      incr low
+    }
+  }
+  puts "route: $low of $count stretches across the partition column on met1 and met2"
+}
+
 # Report the cells that legalization moves far
 proc report_moves {label limit} {
   foreach inst [$::block getInsts] {
@@ -143,13 +168,13 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
     return $buffer
   }
   set mouth [ord::microns_to_dbu 12]
-  set crossing 0
   set signal_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
       lappend signal_nets $net
     }
   }
+  set crossings {}
   foreach net $signal_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -163,9 +188,73 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
         lappend far_loads $iterm
       }
     }
-    if {[llength $far_loads] == 0} {
+    if {[llength $far_loads] > 0} {
+      lappend crossings [list $net $far_loads $driver_x $driver_y]
+    }
+  }
+
+  # Give each stretch a row of its own on met5 over the partitions
+  # The partitions route on met1 to met4 only, so met5 is the one layer that
+  # crosses them straight. Run top-15 stood both buffers of each stretch level
+  # with its driver, and the 83 stretches of the command port, within 245 um
+  # in y, asked for more met5 tracks than lie there between the straps: 14 of
+  # them ran round through a channel on met1 and met2 instead (channel_83_near:
+  # met1 970 um, met2 1,024 um; 1.16 ns at its far buffer), although typed as
+  # clock nets. Each stretch now takes the free row nearest its driver, the
+  # rows half a global-route cell apart (two met5 tracks of a cell of 15 met3
+  # pitches) and clear of the met5 straps.
+  set met5 [[ord::get_db] getTech]
+  set met5 [$met5 findLayer met5]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       continue
     }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] eq $met5 && [$wire xMin] < $column_x1 && [$wire xMax] > $column_x2} {
+          lappend straps [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    utl::error FLW 188 "no met5 strap crosses the partition column"
+  }
+  set row_pitch [expr {15 * [[[[ord::get_db] getTech] findLayer met3] getPitch] / 2}]
+  set strap_clearance [ord::microns_to_dbu 3.0]
+  set core [$block getCoreArea]
+  set free_rows {}
+  for {set y [expr {[$core yMin] + $row_pitch}]} {$y < [$core yMax] - $row_pitch} {incr y $row_pitch} {
+    set clear 1
+    foreach strap $straps {
+      if {$y > [lindex $strap 0] - $strap_clearance && $y < [lindex $strap 1] + $strap_clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free_rows $y
+    }
+  }
+  puts "route: [llength $free_rows] met5 rows free across the partition column, [llength $crossings] stretches"
+  if {[llength $free_rows] < [llength $crossings]} {
+    utl::error FLW 189 "[llength $crossings] nets cross the partition column, but only [llength $free_rows] met5 rows are free"
+  }
+
+  set crossing 0
+  set farthest 0
+  foreach entry [lsort -real -index 3 $crossings] {
+    lassign $entry net far_loads driver_x driver_y
+    set best 0
+    for {set i 1} {$i < [llength $free_rows]} {incr i} {
+      if {abs([lindex $free_rows $i] - $driver_y) < abs([lindex $free_rows $best] - $driver_y)} {
+        set best $i
+      }
+    }
+    set row_y [lindex $free_rows $best]
+    set free_rows [lreplace $free_rows $best $best]
+    set farthest [expr {max($farthest, abs($row_y - $driver_y))}]
     if {$driver_x > $column_x2} {
       set near_x [expr {$column_x2 + $mouth}]
       set far_x [expr {$column_x1 - $mouth}]
@@ -174,8 +263,8 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
       set far_x [expr {$column_x2 + $mouth}]
     }
     set name channel_[incr crossing]
-    set far [add_channel_buffer ${name}_far sky130_fd_sc_hd__buf_8 $net $far_loads $far_x $driver_y]
-    add_channel_buffer ${name}_near sky130_fd_sc_hd__buf_16 $net [list [$far findITerm A]] $near_x $driver_y
+    set far [add_channel_buffer ${name}_far sky130_fd_sc_hd__buf_8 $net $far_loads $far_x $row_y]
+    add_channel_buffer ${name}_near sky130_fd_sc_hd__buf_16 $net [list [$far findITerm A]] $near_x $row_y
     set_dont_touch [get_nets ${name}_near]
 
     # Type the channel stretch as a clock net, so that the global router keeps
@@ -184,6 +273,7 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
     # far buffers edges of 0.8 ns.
     [$block findNet ${name}_near] setSigType CLOCK
   }
+  puts [format "route: stretches stand up to %.1f um from their drivers' rows" [ord::dbu_to_microns $farthest]]
 
   # Drive every long partition input from a buffer ahead of its pin
   # The partitions' inputs, all on their west edge, get the gate area of
@@ -231,6 +321,7 @@ if {![info exists ::env(FLOW_ANTENNA_STEP)]} {
     $reports/congestion_last.rpt
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
   check_overflow $reports/congestion.rpt "global routing"
+  report_stretch_layers
 
   # Repair slew, capacitance, setup and hold on the global routes
   # Leave 30% of the slew limit and 20% of the capacitance limit in hand for
@@ -335,5 +426,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stretch_layers
 
 write_db $::env(FLOW_OUT)
