@@ -99,6 +99,13 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 150 \
   -repair_clock_nets
 $pll_output setSigType CLOCK
+
+# Legalize the tree as built
+# The tree builder moves the clock gates to the middle of their flops, some of
+# them into the coefficient SRAMs, and legalizing only at the end moved gates
+# by up to 230 um and clock cells by up to 420 um after every delay had been
+# balanced (run top-14).
+detailed_placement
 cts_elapsed "register tree"
 set top_loads {}
 foreach pin [$root_net getITerms] {
@@ -169,8 +176,10 @@ global_connect
 # The tree builder stands the register tree's root in the middle of its
 # flops, up to 2.4 mm from clock_top_root, and that one wire gave a 0.57 ns
 # edge at the typical corner (run top-9). The trunk's stretches are as long.
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+detailed_placement
 cts_elapsed "clock wire repeaters"
 
 # Time the tree as built
@@ -248,145 +257,6 @@ proc pad_branch {loads measured target x y} {
   return $added
 }
 
-# Clock gate that a flop's clock passes, or "registers" for the ungated tree
-proc clock_group {pin} {
-  set net [$pin getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return registers
-    }
-    set inst [$driver getInst]
-    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return registers
-    }
-    set net [$input getNet]
-  }
-}
-
-# Mean arrival of each group's flops at the slow corner
-proc group_means {} {
-  set times {}
-  foreach flop $::group_flops {
-    lassign $flop group name
-    set time [clock_arrival $name slow]
-    if {$time ne ""} {
-      dict lappend times $group $time
-    }
-  }
-  return [dict map {group values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
-# Balance the gated branches and the ungated tree
-# The tree builder leaves the flops behind a clock gate up to 1 ns after the
-# others, most of all behind the power accumulators' gate with its 500 flops.
-# Pad the entry of every group but the latest until all meet its mean.
-set group_flops {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
-    lappend group_flops [list [clock_group $clock] [pin_name $clock]]
-  }
-}
-set entries {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_regs_* [$inst getName]] && [clock_group [$inst findITerm A]] eq "registers"} {
-    dict set entries registers [$inst findITerm A]
-  }
-}
-if {![dict exists $entries registers]} {
-  utl::error FLW 185 "no root buffer of the ungated tree below clock_top_root"
-}
-foreach gate [instances_of sky130_fd_sc_hd__sdlclkp_*] {
-  dict set entries [$gate getName] [$gate findITerm CLK]
-}
-set means [group_means]
-set latest_group ""
-dict for {group time} $means {
-  if {$latest_group eq "" || $time > [dict get $means $latest_group]} {
-    set latest_group $group
-  }
-}
-set group_target [dict get $means $latest_group]
-puts [format "cts: %d clock groups, latest %s at %.3f ns" [dict size $means] $latest_group $group_target]
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set added 0
-  dict for {group time} $means {
-    set gap [expr {$group_target - $time}]
-    if {$gap > 0.55} {
-      set cell sky130_fd_sc_hd__clkdlybuf4s25_2
-    } elseif {$gap > 0.1} {
-      set cell sky130_fd_sc_hd__clkbuf_2
-    } else {
-      continue
-    }
-    set entry [dict get $entries $group]
-    lassign [[$entry getInst] getLocation] x y
-    insert_clock_buffer clock_pad_[incr pad_count] [list $entry] $cell $x $y
-    incr added
-  }
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  set means [group_means]
-  puts "cts: balancing pass $pass, $added buffers"
-}
-set spread [lsort -real [dict values $means]]
-puts [format "cts: group means from %.3f to %.3f ns" [lindex $spread 0] [lindex $spread end]]
-cts_elapsed "group balancing"
-
-# Measure the targets at both corners
-foreach corner {slow fast} {
-  set insertion($corner) [view_insertion $corner]
-  lassign [register_arrivals $corner] - mean($corner) -
-}
-puts [format "cts: partition insertion by its view %.3f ns slow, %.3f ns fast" $insertion(slow) $insertion(fast)]
-puts [format "cts: mean arrival at the top's flops %.3f ns slow, %.3f ns fast" $mean(slow) $mean(fast)]
-
-# Delay the top's tree if the trunk can't reach the partitions early enough
-set latest 0.0
-foreach pin $partition_pins {
-  set time [clock_arrival [pin_name $pin] slow]
-  if {$time > $latest} {
-    set latest $time
-    set latest_pin [pin_name $pin]
-  }
-}
-set shortfall [expr {$latest + $insertion(slow) - $mean(slow)}]
-puts [format "cts: latest partition pin %.3f ns, %.3f ns behind its target" $latest $shortfall]
-if {$shortfall > 0.08} {
-  lassign [$root_mux getLocation] x y
-  set added 0
-  while {$shortfall > 0.08} {
-    insert_clock_buffer clock_pad_[incr ::pad_count] [list $top_root_input] [expr {$shortfall > 0.55 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}] $x $y
-    estimate_parasitics -placement
-    lassign [register_arrivals slow] - mean(slow) -
-    set shortfall [expr {$latest + $insertion(slow) - $mean(slow)}]
-    incr added
-  }
-  lassign [register_arrivals fast] - mean(fast) -
-  puts [format "cts: %d buffers ahead of the top's tree, mean arrival now %.3f ns slow" $added $mean(slow)]
-}
-
-# Pad the trunk's root, then each tap, to the partitions' target
-set target [expr {$mean(slow) - $insertion(slow)}]
-lassign [[lindex $trunk 0] getLocation] x y
-set added [pad_branch [list [[lindex $trunk 0] findITerm A]] $latest_pin $target $x $y]
-puts "cts: $added buffers ahead of the trunk"
-foreach entry $taps {
-  lassign $entry tap pin
-  set pin [pin_name $pin]
-  lassign [$tap getLocation] x y
-  set added [pad_branch [list [$tap findITerm A]] $pin $target $x $y]
-  puts [format "cts: %s padded with %d buffers to %.3f ns" $pin $added [clock_arrival $pin slow]]
-}
-cts_elapsed "partition padding"
-
 # Return 1 if a clock gate stands ahead of the net
 proc behind_clock_gate {net} {
   while {$net ne "NULL"} {
@@ -462,13 +332,407 @@ proc hang_on_leaf {pin target reach} {
 }
 
 # Balance the SRAMs with the top's flops
-# No rows stand east of the SRAMs, so the leaves nearest u_align_a's clk0
-# can lie further away than the reach.
+# Hang each clock pin on the latest leaf within reach, so that the tree
+# balancing below pads the fewest leaves. No rows stand east of the SRAMs, so
+# the leaves nearest u_align_a's clk0 can lie further away than the reach.
+set latest_leaf [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
 foreach pin $sram_pins {
-  set net [hang_on_leaf $pin $mean(slow) 300]
+  set net [hang_on_leaf $pin $latest_leaf 300]
   puts "cts: [pin_name $pin] on [$net getName]"
 }
+estimate_parasitics -placement
 cts_elapsed "SRAM clock pins"
+
+# Clock cells from a sink up to clock_top_root, nearest first, or none if the
+# sink is not clocked through clock_top_root
+proc clock_cells {pin} {
+  set cells {}
+  set net [$pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clock_top_root"} {
+      return $cells
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    lappend cells $inst
+    set net [$input getNet]
+  }
+}
+
+# Sinks of the top's tree: its flops and the SRAM clock pins
+set tree_sinks {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]
+      && [llength [clock_cells $clock]] > 0} {
+    lappend tree_sinks $clock
+  }
+}
+lappend tree_sinks {*}$sram_pins
+
+# Give the flops on a net that also drives clock cells a buffer of their own,
+# so that they can be padded apart from the subtree behind those cells
+set sink_set [dict create]
+set tree_nets [dict create]
+foreach pin $tree_sinks {
+  dict set sink_set [pin_name $pin] 1
+  dict set tree_nets [[$pin getNet] getName] [$pin getNet]
+}
+set split 0
+dict for {name net} $tree_nets {
+  set flops {}
+  set cells 0
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[dict exists $sink_set [pin_name $pin]]} {
+      lappend flops $pin
+      continue
+    }
+    foreach output {X GCLK} {
+      set driven [[$pin getInst] findITerm $output]
+      if {$driven ne "NULL" && [$driven getNet] ne "NULL"} {
+        incr cells
+      }
+    }
+  }
+  if {[llength $flops] > 0 && $cells > 0} {
+    lassign [[lindex $flops 0] getAvgXY] - x y
+    insert_clock_buffer clock_split_[incr split] $flops [expr {[llength $flops] > 8 ? "sky130_fd_sc_hd__buf_12" : "sky130_fd_sc_hd__clkbuf_4"}] $x $y
+  }
+}
+puts "cts: $split clock nets split between flops and clock cells"
+detailed_placement
+estimate_parasitics -placement
+
+# Sharpen the clock nets whose edges are slow
+# Sign-off holds every clock pin to 150 ps at the typical corner, about
+# 0.20 ns at the slow corner, and Liberty's slew limit holds every pin to
+# 0.75 ns. The tree builder's clusters left 205 clock pins over the first in
+# run top-15 (up to 504.5 ps), and its upper levels, whose nets span 500 to
+# 700 um of the scattered top, reach their buffers with 0.84 to 0.97 ns
+# routed. An ECO split after routing cost setup (-0.284 ns), since the tree
+# was no longer balanced; a split here, before the balancing below, is padded
+# like any other branch. A first try split every slow net in four passes, and
+# each pass added a level at every slow net of a branch: the latest flop came
+# to 10.5 ns. So each net is mended once, and a branch gains one level at
+# most:
+# - a slow net's driver is sized up (buf_16, clkbuf_16, sdlclkp_4);
+# - a net that drives clock pins and is still over 0.17 ns on placement wires
+#   is split into up to four groups by place, each behind a buffer at its
+#   centre (midway to a single pin);
+# - a net that drives only clock cells and is over 0.45 ns is split in two,
+#   each half behind a buf_16 midway from the driver.
+proc tree_nets {} {
+  set nets [dict create]
+  foreach pin $::tree_sinks {
+    dict set nets [[$pin getNet] getName] [$pin getNet]
+    foreach inst [clock_cells $pin] {
+      foreach input {A CLK} {
+        set iterm [$inst findITerm $input]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin [get_pins -quiet [pin_name $iterm]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+# A register's, an SRAM's or a clock gate's clock pin
+proc is_clock_pin {iterm} {
+  return [expr {[dict exists $::sink_set [pin_name $iterm]]
+    || ([string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")}]
+}
+# Group the loads by place, seeded by the loads farthest from the seeds
+proc group_loads {loads count} {
+  set centers [list [lrange [lindex $loads 0] 1 2]]
+  while {[llength $centers] < $count} {
+    set best ""
+    set farthest -1
+    foreach load $loads {
+      set near [tcl::mathfunc::min {*}[lmap center $centers {expr {abs([lindex $load 1] - [lindex $center 0]) + abs([lindex $load 2] - [lindex $center 1])}}]]
+      if {$near > $farthest} {
+        set farthest $near
+        set best [lrange $load 1 2]
+      }
+    }
+    lappend centers $best
+  }
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set groups [lrepeat [llength $centers] {}]
+    foreach load $loads {
+      set near [lmap center $centers {expr {abs([lindex $load 1] - [lindex $center 0]) + abs([lindex $load 2] - [lindex $center 1])}}]
+      set side [lsearch -exact $near [tcl::mathfunc::min {*}$near]]
+      lset groups $side [concat [lindex $groups $side] [list $load]]
+    }
+    for {set side 0} {$side < [llength $centers]} {incr side} {
+      set group [lindex $groups $side]
+      if {[llength $group] > 0} {
+        lset centers $side [list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
+          [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]]
+      }
+    }
+  }
+  return [lsearch -all -inline -not $groups {}]
+}
+# Put each group of a net's loads behind a buffer of its own, at the group's
+# centre or at the given share of the way from the driver to it
+proc split_clock_net {net count share cell_small cell_large} {
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  set added 0
+  foreach group [group_loads $loads [expr {min($count, [llength $loads])}]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set part [expr {[llength $group] == 1 ? 0.5 : $share}]
+    set x [expr {int([lindex $driver 0] + ($x - [lindex $driver 0]) * $part)}]
+    set y [expr {int([lindex $driver 1] + ($y - [lindex $driver 1]) * $part)}]
+    set cell [expr {[llength $group] > 8 ? $cell_large : $cell_small}]
+    insert_clock_buffer clock_slew_[incr ::slew_count] [lmap load $group {lindex $load 0}] $cell $x $y
+    incr added
+  }
+  return $added
+}
+proc slow_tree_nets {limit} {
+  set slow {}
+  foreach net [tree_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew > $limit} {
+      set pins 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [is_clock_pin $iterm]} {
+          incr pins
+        }
+      }
+      lappend slow [list $net $slew $pins]
+    }
+  }
+  return $slow
+}
+set pin_slew_limit 0.17
+set cell_slew_limit 0.45
+set slew_count 0
+set slow [slow_tree_nets $pin_slew_limit]
+puts [format "cts: %d clock nets over %.2f ns, %d of them drive clock pins, worst %.3f ns" [llength $slow] $pin_slew_limit \
+  [llength [lsearch -all -not -index 2 $slow 0]] [tcl::mathfunc::max 0 {*}[lmap entry $slow {lindex $entry 1}]]]
+set stronger [dict create sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4 \
+  sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
+set resized 0
+foreach entry $slow {
+  set driver [[[lindex $entry 0] getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $driver swapMaster [$db findMaster [dict get $stronger $master]]
+    incr resized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set split_pins 0
+set split_cells 0
+set added 0
+foreach entry [slow_tree_nets $pin_slew_limit] {
+  lassign $entry net slew pins
+  if {$pins > 0} {
+    incr added [split_clock_net $net [expr {min(4, int(ceil($slew / $pin_slew_limit)))}] 1.0 \
+      sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+    incr split_pins
+  } elseif {$slew > $cell_slew_limit} {
+    incr added [split_clock_net $net 2 0.5 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_16]
+    incr split_cells
+  }
+}
+puts "cts: $resized clock drivers sized up; $split_pins nets to clock pins and $split_cells nets to clock cells split, $added buffers"
+detailed_placement
+estimate_parasitics -placement
+set slow [slow_tree_nets $pin_slew_limit]
+set worst_pin 0.0
+set worst_cell 0.0
+foreach entry $slow {
+  lassign $entry net slew pins
+  if {$pins > 0} {
+    set worst_pin [expr {max($worst_pin, $slew)}]
+  } else {
+    set worst_cell [expr {max($worst_cell, $slew)}]
+  }
+}
+puts [format "cts: after the split, %d nets to clock pins over %.2f ns (worst %.3f ns), nets to clock cells worst %.3f ns" \
+  [llength [lsearch -all -not -index 2 $slow 0]] $pin_slew_limit $worst_pin $worst_cell]
+cts_elapsed "slow clock nets"
+
+# Balance every clock cell of the top's tree to its latest sink
+# A cell is padded by the smallest gap among the sinks below it, less what its
+# parent is padded by, so that one chain serves a whole early subtree. The
+# balancing runs per cell rather than per clock gate, because the repeaters of
+# the long clock wires and the long leaf nets spread a gate's own flops by up
+# to 0.5 ns (run top-14). The target stays at the first pass's latest sink, and
+# the first passes fill only part of each gap, since a chain that overshoots
+# can't be taken back.
+set target ""
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set times {}
+  foreach pin $tree_sinks {
+    lappend times [clock_arrival [pin_name $pin] slow]
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  if {$target eq ""} {
+    set target $latest
+  }
+  set gaps [dict create]
+  set parents [dict create]
+  set late 0
+  set latest_sink [pin_name [lindex $tree_sinks [lsearch -real -exact $times $latest]]]
+  foreach pin $tree_sinks time $times {
+    set gap [expr {max(0.0, $target - $time)}]
+    if {$time > $target + 0.05} {
+      incr late
+    }
+    set child ""
+    foreach inst [clock_cells $pin] {
+      set name [$inst getName]
+      if {![dict exists $gaps $name] || $gap < [dict get $gaps $name]} {
+        dict set gaps $name $gap
+      }
+      if {$child ne ""} {
+        dict set parents $child $name
+      }
+      set child $name
+    }
+  }
+  # Pad below a clock gate rather than ahead of it, since a weak pad on the
+  # gate's clock pin changes the gate's own delay by up to 0.3 ns
+  set pads [dict create]
+  dict for {name gap} $gaps {
+    set above 0.0
+    set parent ""
+    if {[dict exists $parents $name]} {
+      set parent [dict get $parents $name]
+      set above [dict get $gaps $parent]
+    }
+    dict set pads $name [expr {$gap - $above}]
+  }
+  set gates [dict create]
+  dict for {name parent} $parents {
+    if {[string match *__sdlclkp_* [[[$block findInst $parent] getMaster] getName]]} {
+      dict set pads $name [expr {[dict get $pads $name] + [dict get $pads $parent]}]
+      dict set gates $parent 1
+    }
+  }
+  foreach gate [dict keys $gates] {
+    dict set pads $gate 0.0
+  }
+  set share [expr {$pass <= 2 ? 0.8 : 1.0}]
+  set added 0
+  dict for {name gap} $gaps {
+    set pad [expr {[dict get $pads $name] * $share}]
+    if {$pad < 0.1} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    lassign [$inst getLocation] x y
+    while {$pad >= 0.1} {
+      set cell [expr {$pad > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+      insert_clock_buffer clock_pad_[incr pad_count] [list $input] $cell $x $y
+      set pad [expr {$pad - ($pad > 0.6 ? 0.5 : 0.2)}]
+      incr added
+    }
+  }
+  puts [format "cts: balancing pass %d, %d sinks from %.3f to %.3f ns, %d over the target %.3f ns, %d buffers (latest %s)" \
+    $pass [llength $times] $earliest $latest $late $target $added $latest_sink]
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+cts_elapsed "tree balancing"
+
+# Measure the targets at both corners
+foreach corner {slow fast} {
+  set insertion($corner) [view_insertion $corner]
+  lassign [register_arrivals $corner] - mean($corner) -
+}
+puts [format "cts: partition insertion by its view %.3f ns slow, %.3f ns fast" $insertion(slow) $insertion(fast)]
+puts [format "cts: mean arrival at the top's flops %.3f ns slow, %.3f ns fast" $mean(slow) $mean(fast)]
+
+# Delay the top's tree if the trunk can't reach the partitions early enough
+set latest 0.0
+foreach pin $partition_pins {
+  set time [clock_arrival [pin_name $pin] slow]
+  if {$time > $latest} {
+    set latest $time
+    set latest_pin [pin_name $pin]
+  }
+}
+set shortfall [expr {$latest + $insertion(slow) - $mean(slow)}]
+puts [format "cts: latest partition pin %.3f ns, %.3f ns behind its target" $latest $shortfall]
+if {$shortfall > 0.08} {
+  lassign [$root_mux getLocation] x y
+  set added 0
+  while {$shortfall > 0.08} {
+    insert_clock_buffer clock_pad_[incr ::pad_count] [list $top_root_input] [expr {$shortfall > 0.55 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}] $x $y
+    estimate_parasitics -placement
+    lassign [register_arrivals slow] - mean(slow) -
+    set shortfall [expr {$latest + $insertion(slow) - $mean(slow)}]
+    incr added
+  }
+  lassign [register_arrivals fast] - mean(fast) -
+  puts [format "cts: %d buffers ahead of the top's tree, mean arrival now %.3f ns slow" $added $mean(slow)]
+}
+
+# Pad the trunk's root, then each tap, to the partitions' target
+set target [expr {$mean(slow) - $insertion(slow)}]
+lassign [[lindex $trunk 0] getLocation] x y
+set added [pad_branch [list [[lindex $trunk 0] findITerm A]] $latest_pin $target $x $y]
+puts "cts: $added buffers ahead of the trunk"
+foreach entry $taps {
+  lassign $entry tap pin
+  set pin [pin_name $pin]
+  lassign [$tap getLocation] x y
+  set added [pad_branch [list [$tap findITerm A]] $pin $target $x $y]
+  puts [format "cts: %s padded with %d buffers to %.3f ns" $pin $added [clock_arrival $pin slow]]
+}
+cts_elapsed "partition padding"
 
 # Take core_clk_out from the root of the top's tree, padded to the mean arrival
 $port_input connect [[[$block findInst clock_top_root] findITerm X] getNet]
