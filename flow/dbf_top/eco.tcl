@@ -80,7 +80,43 @@ foreach net [$block getNets] {
   }
 }
 puts [format "eco: %d leaf clock nets with edges over %.2f ns" [llength $slow_clock_nets] $clock_slew_limit]
-if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0
+
+# Clock nets whose edges at clock pins break the slow-corner equal of
+# sign-off's 150 ps at the typical corner
+# Run top-16's clock tree stage split its slow leaf nets behind clkbuf_8s,
+# and put a lone flop's buffer midway to it. Routed, 58 clock pins of 12 such
+# nets stood over 150 ps at the typical corner (clock_slew_186: a clkbuf_8
+# 0.19 pF from its one flop, 412 ps). The driver of each such net is sized up
+# to clkbuf_16, and a buffer that drives one clock pin stands beside it. A
+# stronger driver clocks its pins a little earlier; the setup and hold repair
+# below sees that.
+set clock_pin_limit 0.20
+set sharpen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match channel_* [$net getName]]} {
+    continue
+  }
+  set worst 0
+  set clock_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [$iterm getName]
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin is_register_clock]} {
+      lappend clock_pins $iterm
+      set worst [expr {max($worst, [pin_slew $name])}]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$worst > $clock_pin_limit && $driver ne "NULL"
+      && [regexp {__(clkbuf|buf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    lappend sharpen [list [$driver getInst] $clock_pins $worst]
+  }
+}
+puts [format "eco: %d clock nets with edges over %.2f ns at clock pins" [llength $sharpen] $clock_pin_limit]
+if {[dict get $found setup] >= 0 && [dict get $found hold] >= 0 && [llength $sharpen] == 0
     && [dict get $found slew] == 0 && [dict get $found capacitance] == 0 && [llength $slow_clock_nets] == 0} {
   puts "eco: nothing to repair"
   write_db $::env(FLOW_OUT)
@@ -191,15 +227,38 @@ foreach slow_net $slow_clock_nets {
     $buffer setPlacementStatus PLACED
   }
 }
+set sized 0
+set moved 0
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach entry $sharpen {
+  lassign $entry driver clock_pins worst
+  if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    $driver swapMaster $strong
+    incr sized
+  }
+  if {[llength $clock_pins] == 1} {
+    lassign [[lindex $clock_pins 0] getAvgXY] - x y
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved
+  }
+  puts [format "eco: %s drives %d clock pins at up to %.3f ns" [$driver getName] [llength $clock_pins] $worst]
+}
+puts "eco: $sized clock drivers sized up to clkbuf_16, $moved moved beside their one clock pin"
 global_connect
 puts "eco: $splits clock buffers added"
-if {[dict get $found slew] > 0 || [dict get $found capacitance] > 0} {
-  repair_design -slew_margin 20 -cap_margin 10
-}
-if {[dict get $found setup] < 0} {
+# Repair setup and hold after the clock edits, which move clock arrivals
+# A stronger clock driver clocks its pins earlier: run top-16's ECO sized 36
+# leaf drivers up and ended at -0.007 ns of setup, since it repaired setup
+# only when the routed database broke it.
+# repair_design is not run here. Its long-wire buffers are placed on
+# estimated wires, and on run top-16's routed database it took the slew
+# violations from 17 (16 of them on the clock tree, which it never touches)
+# to 32 and one capacitance violation, with clkbuf_2s driving 600 to 700 um
+# around an SRAM (up to 2.10 ns); the stage reports what is left instead.
+if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0} {
   repair_timing -setup -setup_margin 0.05
 }
-if {[dict get $found hold] < 0} {
+if {[dict get $found hold] < 0.05 || [llength $sharpen] > 0 || $splits > 0} {
   repair_timing -hold -hold_margin 0.05
 }
 
@@ -301,8 +360,16 @@ proc violating_pins {report} {
 }
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
+set pin_buffers 0
 set channel_nets [get_nets -quiet channel_*]
-for {set round 1} {$round <= 2} {incr round} {
+# A pin that still breaks the rule after its first diode gets a buffer beside
+# it, which takes the long wire on its own gate. Run top-16's first ECO left
+# three nets over after two rounds of one diode each (a met5 wire into
+# u_align_b's din0[2] at a ratio of 10,542 against 4,721), and a second left
+# three after four rounds of one to four diodes (place9892/A on met3 at
+# 1,210 against 400, wire12972/A on met1 at 604 against 400); sign-off
+# failed them.
+for {set round 1} {$round <= 4} {incr round} {
   set violations [check_antennas -report_file $reports/eco_antennas_$round.log]
   puts "eco: $violations antenna violations before round $round"
   if {$violations == 0} {
@@ -317,6 +384,26 @@ for {set round 1} {$round <= 2} {incr round} {
       utl::error FLW 178 "antenna report names $pin, which is no pin of the design"
     }
     lassign [$iterm getAvgXY] - x y
+
+    # A macro's input takes the assumed gate area of 0.06 um2, and four
+    # diodes still left a long wire into u_align_b's din0[14] at a ratio of
+    # 16,086 against 4,895 (run top-16). A buf_8 beside the pin takes the
+    # long wire on its own gate (0.74 um2) and drives the pin over a short
+    # one. A cell's pin gets the buffer from the second round on.
+    if {[[[$iterm getInst] getMaster] isBlock] || $round >= 2} {
+      set net [$iterm getNet]
+      incr pin_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] eco_pin_buffer_$pin_buffers]
+      set output [odb::dbNet_create $block eco_pin_$pin_buffers]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set new_diode([$buffer getName]) 1
+      continue
+    }
     set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
     [$diode findITerm DIODE] connect [$iterm getNet]
     $diode setLocation [expr {int($x)}] [expr {int($y)}]
@@ -350,8 +437,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set_dont_touch $channel_nets
   detailed_route {*}$route_args
 }
-puts "eco: $diodes antenna diodes placed"
-check_antennas -report_file $reports/eco_antennas.log
+puts "eco: $diodes antenna diodes and $pin_buffers buffers beside pins placed"
+set violations [check_antennas -report_file $reports/eco_antennas.log]
+puts "eco: $violations antenna violations left"
 
 # Fill the rows again and connect the supplies
 # The edge blockages go first, since the wells need the fill beside the edges.
