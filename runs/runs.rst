@@ -266,6 +266,22 @@ partition's timing model are estimates.
      - 2
      - 305,029
      - Closure after the architecture change
+   * - top-16
+     - dbf_top
+     - 36d8b9a to 18a5bec, from the floorplan
+     - side halos on the partitions, a met5 row for each stretch across the
+       partition column, clock tree balanced by cell with slow nets mended
+       before the balancing, ECO that sizes up leaf clock drivers and
+       buffers antenna pins; whole sign-off not signed off (open: slew of
+       four detoured clock nets and one signal net, port skew of one
+       register at ss); DRC, antennas, clock-pin slew at tt, LVS pass
+     - +0.166 (sign-off, ss)
+     - 0.000
+     - +0.045 (ff)
+     - 0 gcells
+     - 0
+     - 315,777
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

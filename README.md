@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-15: the PLL in the southwest corner, the alignment
+The routed top of run top-16: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -43,7 +43,7 @@ project's own checks, and `make handoff` writes the hand-off views.
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-15 is the latest routed top of the
+view, so they are estimates. Run top-16 is the latest routed top of the
 present architecture.
 
 | target | limit | measured | run |
@@ -60,22 +60,22 @@ present architecture.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | FAIL: slew of six channel stretches and the clock tree's root; open: clock-pin slew at tt, port skew, two DRC markers | top-15 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.008 ns at ss, hold +0.026 ns at ff | top-15 |
-| top slew and capacitance | no violation | 14 pins over 0.75 ns at ss (worst 1.16 ns), 1 at tt; no capacitance violation | top-15 |
-| top router violations, DRC, antennas | 0 | 0, 2 markers (m1.2), 0 | top-15 |
-| LVS of the whole top | pass | pass, in 548 s | top-15 |
+| sign-off of dbf_top | SIGNOFF PASS | not signed off: open slew of four clock nets above the leaves and one signal net, and the port skew of one register at ss; every other check passes once the stale pending rows are removed | top-16 |
+| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.166 ns at ss, hold +0.045 ns at ff | top-16 |
+| top slew and capacitance | no violation | 17 pins over 0.75 ns at ss (worst 1.331 ns), 2 at tt; no capacitance violation | top-16 |
+| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-16 |
+| LVS of the whole top | pass | pass, in 558 s | top-16 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 6.639 ns at ss | top-15, own checks |
-| clock skew over both levels | 0.7 ns | 1.758 ns at ss, 0.944 ns at tt, 0.565 ns at ff | top-15, own checks |
-| port skew | 0.5 ns at ss | 0.514 ns | top-15 |
-| `core_clk_out` against the port registers | 0.7 ns | 5.249 ns against a mean of 5.509 ns at ss | top-15, own checks |
-| clock slew at the typical corner | 150 ps | 504.5 ps at the top, 205 of 4,655 pins over | top-15 |
-| flat setup and hold over both levels | not negative | +0.008 ns setup at ss, +0.026 ns hold at ff, every net annotated | top-15, own checks |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget) and the beam outputs of `u_beam0` to `u_beam2` (0.16 to 0.76 ns short in setup at ss) | top-15, own checks |
-| static drop of the top | 2.0% | 0.111% vccd1, 0.104% vssd1 | top-15 |
-| PLL supply drop at 3 mA | 2% | 0.0077% | top-15, own checks |
-| hold buffers | under 8% of cell area | 2.66% of the top | top-15, own checks |
+| clock insertion over both levels | 6.0 ns | 7.741 ns at ss | top-16, own checks |
+| clock skew over both levels | 0.7 ns | 2.291 ns at ss, 1.257 ns at tt, 0.765 ns at ff | top-16, own checks |
+| port skew | 0.5 ns at ss | 0.783 ns at ss on one register of 220 (`u_cmd_port.link_valid`); passes at tt and ff | top-16 |
+| `core_clk_out` against the port registers | 0.7 ns | 5.844 ns against a mean of 6.042 ns at ss (-0.198 ns), -0.311 ns at tt, -0.223 ns at ff | top-16, own checks |
+| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-16 |
+| flat setup and hold over both levels | not negative | +0.166 ns setup at ss; hold -0.022 ns at ff in shift mode, -0.000 ns in func mode; every net annotated | top-16, own checks |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget), the beam outputs of `u_beam0` to `u_beam2` (0.16 to 0.69 ns short in setup at ss) and the coefficient inputs of `u_beam1` (0.048 ns) | top-16, own checks |
+| static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-16 |
+| PLL supply drop at 3 mA | 2% | 0.0077% | top-16, own checks |
+| hold buffers | under 8% of cell area | 2.77% of the top | top-16, own checks |
 
 ## Outline
 
@@ -96,45 +96,52 @@ top's arithmetic.
 
 The partition is signed off: `signoff run signoff/dbf_beam.toml --record`
 reads SIGNOFF PASS on run beam-route-3, and its own checks pass. The design
-is not signed off. Run top-15 rebuilt the top with a power grid whose met4
-straps keep clear of every macro edge, buffers ahead of the long partition
-inputs and an ECO that moves cells off the partitions' side edges. Its whole
-sign-off reads FAIL on the slew check alone, with clock slew, port skew and
-two DRC markers open (runs/closure.rst, Sign-off of run top-15). Setup and
-hold, routing, antennas, LVS of the whole layout, IR drop, power and the
-netlist checks pass, and so do flat timing over both levels, the scan shift
-simulation on all 21 chains, the SRAM pin check and the four-state check.
+is not signed off. Run top-16 rebuilt the top from its floorplan with side
+halos on the partitions, a met5 row for each net across the partition
+column, a clock tree balanced clock cell by clock cell with its slow nets
+mended before the balancing, and an ECO that sizes up slow leaf clock
+drivers and buffers pins over the antenna rule. Its whole sign-off passes
+DRC, antennas, clock-pin slew at tt, setup and hold at every corner, LVS of
+the whole layout, IR drop, power and the netlist checks; slew and the port
+skew of one register stay open (runs/closure.rst, Sign-off of run top-16).
+The scan shift simulation on all 21 chains and the SRAM pin check pass on
+its final netlist.
 
 Open items:
 
-- Six channel stretches run on met1 and met2 although they are typed as
-  clock nets, and reach their far buffers with 0.78 to 1.16 ns edges; the
-  register tree's root and first level have 0.84 to 0.97 ns edges, which the
-  ECO leaves, because a split of the root cost 0.5 ns of setup.
-- Clock-pin slew at tt (504.5 ps on 205 pins against 150 ps): a split of
-  the slow leaf nets at that limit broke setup in the ECO, which repairs
-  them without their wires.
-- Port skew at ss (0.514 ns against 0.5 ns), skew over both levels
-  (1.758 ns at ss against 0.7 ns) and insertion over both levels (6.639 ns
-  at ss against 6.0 ns).
-- Two m1.2 markers where the east strip's met1 row rails start at the
-  partitions' east edge, 0.13 um from a shape inside two of the partitions.
-- The beam outputs of three partitions take 0.16 to 0.76 ns more than the
-  top's share. The partition's scan budget leaves the top nothing for its
-  wires to the partitions (Budgets).
+- Slew at ss on 17 pins (2 at tt): four clock nets above the leaves whose
+  routes run several times the distance between their pins, where the tree
+  builder stood their buffers on either side of a coefficient SRAM, and one
+  signal net that the global-route repair ran across the partition column.
+  A split of the four clock nets in the ECO broke setup (-0.351 and
+  -0.373 ns in two trials).
+- Port skew at ss: `u_cmd_port.link_valid` 0.783 ns from the mean, behind
+  one of those clock nets; the other 219 port registers pass.
+- Over both levels, routed: insertion 7.741 ns at ss against 6.0 ns, skew
+  2.291 ns at ss, 1.257 ns at tt and 0.765 ns at ff against 0.7 ns; the
+  tree balanced on placement wires to 0.453 ns at ss among the top's flops,
+  and the same slow clock nets spread it once routed.
+- Flat hold at ff: -0.022 ns in shift mode and -0.000 ns in func mode at
+  `u_power_acc.gen_add[1].gen_step[0].addend[9]`'s scan input; sign-off,
+  which times the partitions by their views, passes hold at ff (+0.045 ns).
+- Partition port budgets in place: the beam outputs of `u_beam0` to
+  `u_beam2` (0.16 to 0.69 ns short in setup at ss, up to 0.22 ns in hold),
+  the coefficient inputs of `u_beam1` (0.048 ns short in setup at ss), and
+  the scan pins, whose budget leaves the top nothing for its wires (Budgets).
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (runs/closure.rst).
-- The top's worst path (+0.008 ns) runs from the command decoder through 15
-  long-wire buffers to a schedule clock gate.
-- The clock tree stage of the top takes 66 to 73 minutes, most of it in
-  loops that time every register once a round.
-- The hand-off views of run top-15 and their Liberty check (every port arc
-  within 50 ps at ss, tt and ff) are recorded in runs/handoff.rst, but these
-  databases are not signed off, and the release has not been made.
+- The top's Liberty view of run top-16 differs from the routed top by
+  969 ps at ss and 527 ps at tt on one arc, the setup of `core_rst_n`
+  against `test_clk` (runs/handoff.rst); every other port arc is within
+  50 ps. The release has not been made.
+- The clock tree stage of the top takes 56 minutes, most of it in loops
+  that time every register once a round.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (runs/mutants.rst).
 - The bench applies the power-up reset twice: in two-state simulation a reset
   held from time zero gives the gated configuration registers no reset edge.
+- The antenna repair's diode loop is written twice, in the route and ECO
+  stages of the top.
 
 ## Build and test
 
