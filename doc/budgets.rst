@@ -8,7 +8,7 @@ specification covers a path, the clock or the supply across both levels, it
 is shared out between them, and each level is signed off against its own
 share. The partition's figures below come from run beam-route-3, whose
 recorded sign-off reads SIGNOFF PASS. The top of the present architecture has
-been routed in run top-15, whose sign-off reads FAIL (runs/closure.rst), and
+been routed in run top-16, which is not signed off (runs/closure.rst), and
 its column gives that run's figures.
 
 Top-level ports
@@ -36,20 +36,20 @@ period gives the shift column.
    * - ``elem_valid``, ``elem_first``, ``elem_data`` in, ``elem_ready`` out
      - 4.5 ns
      - 7.26 ns, 35.14 ns
-     - setup and hold pass at every corner in sign-off (run top-15)
+     - setup and hold pass at every corner in sign-off (run top-16)
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data`` in, ``cmd_ready``,
        ``rsp_valid``, ``rsp_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-15)
+     - setup and hold pass at every corner in sign-off (run top-16)
    * - ``beam_valid``, ``beam_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-15)
+     - setup and hold pass at every corner in sign-off (run top-16)
    * - ``scan_in``, ``scan_out``
      - 4.848 ns in func, 16 ns in shift
      - 6.912 ns, 23.64 ns
-     - setup and hold pass at every corner in sign-off (run top-15)
+     - setup and hold pass at every corner in sign-off (run top-16)
 
 The budgets count from the mean clock arrival at the top's own registers.
 Once the clock tree is built, the SDC takes as reference pin the register
@@ -102,24 +102,25 @@ in both modes.
      - 7.76 ns, 35.64 ns
      - within the worst of all paths, +1.128 ns setup at ss, +0.082 ns
        hold at ff
-     - pass in every copy at ss and ff (run top-15)
+     - pass in every copy at ss and ff (run top-16)
    * - ``coef_valid``, ``coef_index``, ``coef_data``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - within the worst of all paths
-     - pass in every copy at ss and ff (run top-15)
+     - fail (run top-16): the top's share 0.048 ns short in setup at ss in
+       ``u_beam1``; the other copies pass at ss and ff
    * - ``rst_n``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - recovery +4.387 ns at ss, removal +0.224 ns at ff
-     - pass in every copy at ss and ff (run top-15)
+     - pass in every copy at ss and ff (run top-16)
    * - ``beam_valid``, ``beam_data``
      - 6.5 ns
      - 5.26 ns, 33.14 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
-     - fail (run top-15): the top's share 0.76, 0.67 and 0.16 ns short in
-       setup at ss in ``u_beam0`` to ``u_beam2``, and up to 0.18 ns in hold;
-       ``u_beam3`` passes
+     - fail (run top-16): the top's share 0.69, 0.64 and 0.16 ns short in
+       setup at ss in ``u_beam0`` to ``u_beam2``, and up to 0.22 ns in hold
+       at ss and 0.07 ns at ff; ``u_beam3`` passes
 
 The partition's scan pins have the same 40% as the top's. The partition alone
 counts its budgets from the mean arrival at its own flops. In the top, the
@@ -149,8 +150,8 @@ The scan inputs and outputs of the partition come straight from and to top
 pins. Their budget in the partition is the same 0.4 of the period as the
 top's own pin budget, so it leaves the top nothing for its wires and buffers
 between the pin and the partition (about 2.4 ns at ss), and the top's part of
-these groups fails by design in ``func`` mode. Flat, these paths keep over
-0.7 ns of slack (run top-15). The fix is a larger scan budget in the partition's
+these groups fails by design in ``func`` mode. Flat, these paths keep
+0.448 ns of slack at ss or more (run top-16, ``u_beam3``'s scan outputs). The fix is a larger scan budget in the partition's
 constraints, which needs a new partition run.
 
 Clock insertion and skew
@@ -191,21 +192,22 @@ registers and SRAMs.
    * - PLL output to every flop and SRAM clock pin, ss
      - 6.0 ns
      -
-     - fail: 6.639 ns (run top-15, own clock tree check)
+     - fail: 7.741 ns (run top-16, own clock tree check)
    * - skew over both levels, every corner
      - 0.7 ns
      - 0.50 ns within the partition at ss
-     - fail: 1.758 ns at ss, 0.944 ns at tt; 0.565 ns at ff (run top-15)
+     - fail: 2.291 ns at ss, 1.257 ns at tt, 0.765 ns at ff (run top-16)
    * - port registers from their level's mean
      - top 0.5 ns (the larger of 3% of the period and 500 ps, with
        macros), partition 0.3 ns (2% and 300 ps, without), 1.2 and 0.8 ns
        in shift
      - 0.189 ns at ss
-     - fail at ss: 0.514 ns (``u_cmd_port.link_data[6]``), in sign-off of run top-15
+     - fail at ss: 0.783 ns (``u_cmd_port.link_valid``, one register of
+       220), in sign-off of run top-16; pass at tt and ff
    * - ``core_clk_out`` from the mean of the port registers, every corner
      - 0.7 ns
      -
-     - -0.260 ns at ss, -0.308 ns at tt, -0.207 ns at ff (run top-15)
+     - -0.198 ns at ss, -0.311 ns at tt, -0.223 ns at ff (run top-16)
 
 The partition's miss of its 2.0 ns share is open, and the top's tree allows
 for the measured figure. With estimated wires, the clock tree stage of runs
@@ -241,7 +243,7 @@ millivolt figures are at the nominal 1.8 V.
    * - top, ``vccd1`` and ``vssd1``
      - 2.0% (36 mV)
      -
-     - 0.111% (1.99 mV) and 0.104% (1.87 mV), run top-15
+     - 0.11% (1.99 mV) and 0.10% (1.87 mV), run top-16
    * - both levels, per core rail
      - 3% (54 mV)
      -
@@ -249,4 +251,4 @@ millivolt figures are at the nominal 1.8 V.
    * - PLL, ``vdda_pll`` and ``vssa_pll``
      - 2% (36 mV) at 3 mA
      -
-     - 0.0077% at 3 mA (run top-15, own PLL check)
+     - 0.0077% at 3 mA (run top-16, own PLL check)

@@ -41,7 +41,7 @@ that it needs).
        ring sides as supply pins, which the top's met5 joins.
      - Sign-off grid, macros and ir at both levels; the CI check for
        unconnected supplies.
-     - pass at the top: grid, macros and ir of run top-15; the partition
+     - pass at the top: grid, macros and ir of run top-16; the partition
        alone fails by construction
    * - R3
      - major
@@ -54,7 +54,7 @@ that it needs).
      - Bench runs ``reset_core`` and ``reset_ref``; flat recovery and
        removal at both corners.
      - pass: bench; flat recovery and removal on both routed levels,
-       +0.371 ns removal at ss and +0.116 ns at ff (run top-15)
+       +0.202 ns removal at ss and +0.164 ns at ff (run top-16)
    * - R4
      - major
      - Without a packet end marker, a reset after a header makes the parser
@@ -104,9 +104,10 @@ that it needs).
      - Flat timing script: every port group of each partition copy flat
        against the partition's own run, split into the top's share of the
        budget and the partition's own part.
-     - fail: flat timing of run top-15, the beam outputs of ``u_beam0`` to
-       ``u_beam2`` 0.16 to 0.76 ns short in setup and up to 0.18 ns in hold
-       at ss; ``u_beam3`` passes
+     - fail: flat timing of run top-16, the beam outputs of ``u_beam0`` to
+       ``u_beam2`` 0.16 to 0.69 ns short in setup and up to 0.22 ns in hold
+       at ss, and the coefficient inputs of ``u_beam1`` 0.048 ns short in
+       setup at ss; ``u_beam3`` passes
    * - R9
      - major
      - ``core_clk_out`` taken at the root leads the port registers by the
@@ -115,7 +116,7 @@ that it needs).
        the port registers.
      - Own script: ``core_clk_out`` latency against the mean port-register
        arrival at each corner.
-     - pass: -0.260 ns at ss, -0.308 ns at tt, -0.207 ns at ff (run top-15)
+     - pass: -0.198 ns at ss, -0.311 ns at tt, -0.223 ns at ff (run top-16)
    * - R10
      - major
      - Port buffers for the 167 east pins and the channel repeaters had no
@@ -165,7 +166,7 @@ that it needs).
      - Budget of 0.5 ns root mux, 3.0 ns top tree, 2.0 ns partition; trunk
        on met4 and met5.
      - Own insertion-delay script at the slow corner over both levels.
-     - fail: insertion 6.639 ns at ss, skew 1.758 ns at ss (run top-15)
+     - fail: insertion 7.741 ns at ss, skew 2.291 ns at ss (run top-16)
    * - R16
      - major
      - A reset that clears the registers behind ``csb0``, ``web0`` and
@@ -263,8 +264,8 @@ that it needs).
        fail on a planted reset register; bench run ``coef_reset``, with a
        core reset in each of 16 cycles after a coefficient write.
      - pass: bench run ``coef_reset`` on the RTL; SRAM pin check on the
-       final netlist of run top-15, all six SRAMs (338 input pins), and its
-       planted fault fails
+       final netlist of run top-16, all six SRAMs (338 input pins); its
+       planted fault fails in CI on the placed top
    * - R23
      - major
      - After a reset, when the coefficient registers no longer hold slot
@@ -288,7 +289,7 @@ that it needs).
      - The trunk runs north on met4 between the met4 straps, and the
        branches run east on met3 or on met5 tracks between the straps.
      - Top routing run and signoff grid and ir.
-     - pass for the shorts and the feed: run top-15 is routed with no short,
-       and sign-off's grid, ir (0.111% on ``vccd1``) and LVS pass; the
+     - pass for the shorts and the feed: run top-16 is routed with no short,
+       and sign-off's grid, ir (0.11% on ``vccd1``) and LVS pass; the
        router chose the trunk's layers, which were not checked against
        met4

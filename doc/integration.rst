@@ -112,7 +112,7 @@ other clock of the chip. ``core_clk_out`` comes from a leaf of the block's
 tree that is balanced to the mean clock arrival at the port registers, so
 the edge you see there is the edge that the budgets count from. In scan
 shift the same pin carries ``test_clk``. The figures below are those of run
-top-15, which is not signed off.
+top-16, which is not signed off.
 
 .. list-table:: core_clk_out latency
    :header-rows: 1
@@ -122,17 +122,17 @@ top-15, which is not signed off.
      - PLL output to the port registers (mean)
      - difference (limit 0.7 ns)
    * - ss_100C_1v60
-     - 5.249 ns
-     - 5.509 ns
-     - -0.260 ns
+     - 5.844 ns
+     - 6.042 ns
+     - -0.198 ns
    * - tt_025C_1v80
-     - 2.778 ns
-     - 3.086 ns
-     - -0.308 ns
+     - 3.081 ns
+     - 3.392 ns
+     - -0.311 ns
    * - ff_n40C_1v95
-     - 1.824 ns
-     - 2.031 ns
-     - -0.207 ns
+     - 2.018 ns
+     - 2.241 ns
+     - -0.223 ns
 
 Resets
 ------
@@ -199,7 +199,7 @@ runs to the PLL in wide met4 and met5 wires.
    * - static drop inside the block, limit
      - 2% (36 mV)
    * - static drop inside the block, measured
-     - 0.0077% (0.07 mV), run top-15
+     - 0.0077% (0.07 mV), run top-16
 
 Give the pair a clean supply of its own, kept apart from the core supply up
 to the pins. The block's 2% covers only its own wires from the pins to the
@@ -222,10 +222,10 @@ partition, and the analysis counts 8 mW for each SRAM.
      - value
    * - power on the workload (typical corner)
      -
-     - 96.86 mW, run top-15
+     - 98.50 mW, run top-16
    * - static drop of the top, ``vccd1`` and ``vssd1``
      - 2.0%
-     - 0.111% (1.99 mV) and 0.104% (1.87 mV), run top-15
+     - 0.11% (1.99 mV) and 0.10% (1.87 mV), run top-16
    * - static drop inside a partition
      - 1.0%
      - 0.02% on ``vccd1`` (0.27 mV), run beam-route-3
@@ -307,8 +307,15 @@ views in ``build/release``. It runs the whole flow and takes hours. Pass
      - ``dbf_pll.spice``
      -
 
-The top's own abstract and timing model are not yet among the views that
-``make handoff`` collects.
+``make handoff`` also writes the top's own views into
+``build/release/dbf_top``: ``dbf_top.gds``, the abstract ``dbf_top.lef``, the
+timing models and parasitics at the three corners (``dbf_top_*.lib``,
+``dbf_top_*.spef``) and the constraints of each mode (``dbf_top_func.sdc``,
+``dbf_top_shift.sdc``). runs/handoff.rst lists every view with its size and
+checksum, and the check of the top's timing model against the routed top.
+For run top-16 every port arc is within 50 ps but one at ss and tt: the
+setup of ``core_rst_n`` against ``test_clk``, where the model is 0.97 ns
+(ss) and 0.53 ns (tt) more pessimistic than the routed top.
 
 The SDC takes its mode from ``DBF_MODE`` (``func`` or ``shift``), which you
 set as a Tcl variable or in the environment before you read it. The SRAMs
@@ -318,9 +325,8 @@ timing figures that rest on them are estimates.
 Sign-off
 --------
 
-The partition is signed off. The top of the present architecture has not
-yet been routed, so no routed or signed-off figure of the top is given here,
-and the design as a whole is not signed off.
+The partition is signed off. The top of the present architecture is routed
+(run top-16) but not signed off, so the design as a whole is not signed off.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -334,7 +340,14 @@ and the design as a whole is not signed off.
      - pass
      - clock insertion 2.29 ns against its 2.0 ns share
    * - ``dbf_top``
-     - not run on the new top, which is placed with its clock tree but not
-       yet routed
-     - not run on the new top
-     - routing, sign-off and every routed figure
+     - not signed off (run top-16, recorded): electrical open, clocks
+       failed on the port skew of one register (now a pending row); drc and
+       the clock-pin slew at tt failed only on pending rows they no longer
+       needed, which are removed
+     - fail: insertion and skew over both levels, flat hold at ff
+       (-0.022 ns), port budgets of the beam outputs, one coefficient group
+       and the scan pins; scan shift, SRAM pins, PLL, hold buffers and
+       ``core_clk_out`` pass
+     - slew of four clock nets and one signal net at ss and tt, the port
+       skew of one register at ss (runs/closure.rst, Sign-off of run
+       top-16)
