@@ -534,11 +534,14 @@ check rows {
     }
   }
 
-  # Rows of the east strip from the partition column to the core edge, along the whole core
+  # Rows of the east strip from the partitions' halo to the core edge, along
+  # the whole core. The partitions' side halos keep the rows a few sites off
+  # their edges, so the rows are measured from the halo.
+  lassign [halo_box [lindex $beams 0]] halo_x1 - halo_x2 -
   set spans {}
   foreach row $rows {
     set box [$row getBBox]
-    if {[$box xMin] <= [$column xMax] + $site_width && [$box xMax] >= [$core xMax] - $site_width} {
+    if {[$box xMin] <= $halo_x2 + $site_width && [$box xMax] >= [$core xMax] - $site_width} {
       lappend spans [list [$box yMin] [$box yMax]]
     }
   }
@@ -563,7 +566,7 @@ check rows {
     foreach row $rows {
       set row_box [$row getBBox]
       if {[$row_box yMax] <= [$box yMin] && [$row_box xMin] <= [$box xMin]
-          && [$row_box xMax] >= [[$beam getBBox] xMin] - $site_width} {
+          && [$row_box xMax] >= [lindex [halo_box $beam] 0] - $site_width} {
         lappend under [list [$row_box yMin] [$row_box yMax]]
       }
     }
