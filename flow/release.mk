@@ -1,6 +1,9 @@
 # Sign-off and hand-off
 
 SIGNOFF_THREADS ?= 8
+# Extra arguments of each sign-off run: the release passes --release, which
+# applies the release bars and leaves nothing open
+SIGNOFF_ARGS ?=
 RELEASE := $(CURDIR)/build/release
 
 # Build both levels to GDS, the partition first, the top on its final views
@@ -15,8 +18,8 @@ layouts:
 signoff: layouts
 	@mkdir -p $(RELEASE)
 	@rm -f $(RELEASE)/failed
-	signoff run signoff/dbf_beam.toml -j $(SIGNOFF_THREADS) || echo "signoff dbf_beam" >> $(RELEASE)/failed
-	signoff run signoff/dbf_top.toml -j $(SIGNOFF_THREADS) || echo "signoff dbf_top" >> $(RELEASE)/failed
+	signoff run signoff/dbf_beam.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff dbf_beam" >> $(RELEASE)/failed
+	signoff run signoff/dbf_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff dbf_top" >> $(RELEASE)/failed
 	$(MAKE) --no-print-directory own-checks || echo "own checks" >> $(RELEASE)/failed
 	python3 scripts/scan_shift_sim.py --level dbf_beam --db $(BEAM)/final.odb || echo "scan shift dbf_beam" >> $(RELEASE)/failed
 	python3 scripts/scan_shift_sim.py --level dbf_top --db $(TOP)/final.odb || echo "scan shift dbf_top" >> $(RELEASE)/failed

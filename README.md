@@ -36,7 +36,9 @@ The routed partition of run beam-route-3, its cells coloured by unit.
   the latest.
 
 `make signoff` builds both levels to GDS, runs `signoff` on each and then the
-project's own checks, and `make handoff` writes the hand-off views.
+project's own checks, and `make handoff` writes the hand-off views. A release
+runs `make signoff SIGNOFF_ARGS=--release`, which applies the release bars
+(nothing may be open), and then `make handoff`.
 
 ## Targets and results
 
