@@ -595,6 +595,62 @@ puts [format "cts: after the split, %d nets to clock pins over %.2f ns (worst %.
   [llength [lsearch -all -not -index 2 $slow 0]] $pin_slew_limit $worst_pin $worst_cell]
 cts_elapsed "slow clock nets"
 
+# Take the clock round the SRAMs
+# The clock runs on met3 and above, and each SRAM's obstructions cover met1
+# to met4, so no clock wire crosses an SRAM upright. A net whose driver and
+# load stand north and south of one SRAM, both within its width, has to run
+# round one of its ends, which placement wires don't show. Run top-17 had 17
+# such nets, and the global router ran them round the ends through the
+# crowded band between u_coef1 and u_coef2: net11194, from a wire repeater
+# above u_coef1 to two leaves below it 550 um away, got 4,816 um of guides
+# and 1.331 ns edges at ss. The loads beyond each SRAM are put behind a
+# clkbuf_16 just past the SRAM's nearer end on their side, so that each of
+# the two nets has a short way round, and the balancing below pads the new
+# level like any other.
+proc sram_across {xd yd xl yl} {
+  foreach box $::sram_boxes {
+    if {min($xd, $xl) >= [$box xMin] && max($xd, $xl) <= [$box xMax]
+        && min($yd, $yl) < [$box yMin] && max($yd, $yl) > [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+set sram_boxes [lmap sram $srams {$sram getBBox}]
+set round_count 0
+set round_loads 0
+foreach net [tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - xd yd
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - xl yl
+    set box [sram_across $xd $yd $xl $yl]
+    if {$box ne ""} {
+      dict lappend groups $box [list $iterm $xl $yl]
+    }
+  }
+  dict for {box loads} $groups {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set x [expr {$mean_x - [$box xMin] < [$box xMax] - $mean_x ? [$box xMin] - [um 25] : [$box xMax] + [um 25]}]
+    set y [expr {$yd > [$box yMax] ? [$box yMin] - [um 25] : [$box yMax] + [um 25]}]
+    insert_clock_buffer clock_round_[incr round_count] [lmap load $loads {lindex $load 0}] sky130_fd_sc_hd__clkbuf_16 $x $y
+    incr round_loads [llength $loads]
+    puts [format "cts: %s: %d loads beyond an SRAM behind clock_round_%d at (%.1f, %.1f)" [$net getName] [llength $loads] \
+      $round_count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+puts "cts: $round_loads clock loads beyond an SRAM put behind $round_count buffers"
+detailed_placement
+estimate_parasitics -placement
+cts_elapsed "clock round the SRAMs"
+
 # Balance every clock cell of the top's tree to its latest sink
 # A cell is padded by the smallest gap among the sinks below it, less what its
 # parent is padded by, so that one chain serves a whole early subtree. The
