@@ -308,6 +308,46 @@ partition's timing model are estimates.
      - 73
      -
      - Closure after the architecture change
+   * - top-17 placement trial
+     - dbf_top
+     - trial on 77913ac, from the scan stage of top-17, not committed
+     - placement with the schedule table moved north of ``u_align_b`` and
+       the rest placed again round it; global route at placement:
+       2,706 gcells of overflow against 60; rejected
+     - +0.39 (estimated)
+     -
+     -
+     - 2,706 gcells
+     -
+     -
+     - Closure after the architecture change
+   * - release 1.0
+     - both
+     - ddc3b08, ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+       on a clean clone with an empty build folder
+     - whole flow, sign-off with the release bars and hand-off views;
+       repeated run top-17 exactly: dbf_beam SIGNOFF PASS, dbf_top
+       SIGNOFF FAIL (slew and port skew, which the release bars count)
+     - +0.162 (sign-off, ss)
+     - 0.000
+     - +0.051 (ff)
+     - 0 gcells
+     - 0
+     - 316,597
+     - Release 1.0
+   * - top-19
+     - dbf_top
+     - 86c0126, from top-17's placement
+     - the clock tree's loads beyond an SRAM put behind a clkbuf_16 past
+       its nearer end (17 buffers); whole sign-off: port skew passes, 8
+       slew pins at ss (17 before), none at tt
+     - +0.061 (sign-off, ss)
+     - 0.000
+     - +0.066 (ff)
+     - 0 gcells
+     - 0
+     - 319,220
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-17: the PLL in the southwest corner, the alignment
+The routed top of run top-19: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -31,6 +31,8 @@ The routed partition of run beam-route-3, its cells coloured by unit.
   that cover them.
 - [Budgets](doc/budgets.rst): the port, clock and supply budgets of both
   levels and the figures reached.
+- [Release 1.0](runs/release_1_0.rst): how the release was made, its
+  verdicts and figures.
 - [Runs](runs/runs.rst): the table of runs and the records that decided
   something; [Closure after the architecture change](runs/closure.rst) is
   the latest.
@@ -40,13 +42,29 @@ project's own checks, and `make handoff` writes the hand-off views. A release
 runs `make signoff SIGNOFF_ARGS=--release`, which applies the release bars
 (nothing may be open), and then `make handoff`.
 
+## Release
+
+Release 1.0 is commit ddc3b08, made by `make signoff SIGNOFF_ARGS=--release`
+and `make handoff` on a clean clone with an empty build folder (Release 1.0).
+It is not signed off. The partition passes sign-off with the release bars
+(SIGNOFF PASS); the top fails them (SIGNOFF FAIL) on clock slew (17 pins over
+0.75 ns at ss, 2 at tt) and on the port skew of one register (0.783 ns against
+0.5 ns), the two items that stood as pending rows, and fails the project's
+own checks of insertion and skew over both levels, flat hold at ff in shift
+mode and some partition port budgets. Its hand-off views and their checks
+are complete. The release build repeated run top-17 exactly.
+
+Run top-19 (commit 86c0126) came after the release and is not part of it:
+it passes the port skew and leaves 8 slew pins at ss and none at tt, but its
+setup margin and partition output budgets are smaller.
+
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-17 is the latest routed top of the
-present architecture.
+view, so they are estimates. Run top-19 is the latest routed top; where its
+figure differs from release 1.0's, the release's (run top-17's) follows.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,22 +80,22 @@ present architecture.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | not signed off (SIGNOFF OPEN): slew of four clock nets above the leaves and one signal net, and the port skew of one register at ss, stand as pending after three attempts; every other check passes | top-17 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.162 ns at ss, hold +0.051 ns at ff | top-17 |
-| top slew and capacitance | no violation | 17 pins over 0.75 ns at ss (worst 1.332 ns), 2 at tt; no capacitance violation; 4 pins in the withdrawn trial top-18, which left 73 router violations | top-17 |
-| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-17 |
-| LVS of the whole top | pass | pass | top-17 |
+| sign-off of dbf_top | SIGNOFF PASS | not signed off (SIGNOFF OPEN): slew at ss on one clock net and three signal nets stands as pending after four attempts; every other check passes. Release 1.0: SIGNOFF FAIL with the release bars (slew and port skew) | top-19; release 1.0 |
+| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.061 ns at ss, hold +0.066 ns at ff (release 1.0: +0.162 ns, +0.051 ns) | top-19; release 1.0 |
+| top slew and capacitance | no violation | 8 pins over 0.75 ns at ss (worst 1.016 ns), none at tt; no capacitance violation (release 1.0: 17 at ss, worst 1.332 ns, 2 at tt) | top-19; release 1.0 |
+| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-19; release 1.0 |
+| LVS of the whole top | pass | pass | top-19; release 1.0 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 7.741 ns at ss | top-17, own checks |
-| clock skew over both levels | 0.7 ns | 2.290 ns at ss, 1.256 ns at tt, 0.765 ns at ff | top-17, own checks |
-| port skew | 0.5 ns at ss | 0.783 ns at ss on one register of 220 (`u_cmd_port.link_valid`); passes at tt and ff | top-17 |
-| `core_clk_out` against the port registers | 0.7 ns | 5.844 ns against a mean of 6.041 ns at ss (-0.197 ns), -0.310 ns at tt, -0.223 ns at ff | top-17, own checks |
-| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-17 |
-| flat setup and hold over both levels | not negative | +0.162 ns setup at ss; hold -0.021 ns at ff in shift mode, +0.001 ns in func mode; every net annotated | top-17, own checks |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget), the beam outputs of `u_beam0` to `u_beam2` (0.16 to 0.71 ns short in setup at ss) and the coefficient inputs of `u_beam1` (0.048 ns) | top-17, own checks |
+| clock insertion over both levels | 6.0 ns | 7.489 ns at ss (release 1.0: 7.741 ns) | top-19, own checks; release 1.0 |
+| clock skew over both levels | 0.7 ns | 1.467 ns at ss, 0.899 ns at tt, 0.590 ns at ff (release 1.0: 2.290, 1.256 and 0.765 ns) | top-19, own checks; release 1.0 |
+| port skew | 0.5 ns at ss | pass at every corner (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-19; release 1.0 |
+| `core_clk_out` against the port registers | 0.7 ns | -0.184 ns at ss, -0.301 ns at tt, -0.223 ns at ff (release 1.0: -0.197, -0.310 and -0.223 ns) | top-19, own checks; release 1.0 |
+| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-19; release 1.0 |
+| flat setup and hold over both levels | not negative | +0.061 ns setup at ss; hold -0.031 ns at ff in func mode and -0.053 ns in shift mode, at `u_elem_in.beat_data[25]`; every net annotated (release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-19, own checks; release 1.0 |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget), the beam outputs of all four partitions (0.88 to 0.92 ns short in setup at ss, up to 0.031 ns at ff), the broadcast inputs of `u_beam3` (0.093 ns) and the hold of `u_beam0`'s beam outputs at ff (0.009 ns) (release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-19, own checks; release 1.0 |
 | static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-17 |
 | PLL supply drop at 3 mA | 2% | 0.0077% | top-17, own checks |
-| hold buffers | under 8% of cell area | 3.03% of the top (959 buffers) | top-17, own checks |
+| hold buffers | under 8% of cell area | 3.14% of the top (1,001 buffers; release 1.0: 3.03%) | top-19, own checks; release 1.0 |
 
 ## Outline
 
@@ -99,52 +117,43 @@ top's arithmetic.
 The partition is signed off: `signoff run signoff/dbf_beam.toml --record`
 reads SIGNOFF PASS on run beam-route-3, and its own checks pass; run top-17's
 rebuild of the partition from an empty build folder read the same figures.
-The design is not signed off. Run top-17 ran the whole flow again from
-committed files on an empty build folder and repeated run top-16 up to
-routing: side halos on the partitions, a met5 row for each net across the
-partition column, a clock tree balanced clock cell by clock cell with its
-slow nets mended before the balancing, and an ECO that sizes up slow leaf
-clock drivers and buffers pins over the antenna rule, now with 0.1 ns of
-hold margin. Its whole sign-off reads SIGNOFF OPEN: DRC, antennas,
-clock-pin slew at tt, setup and hold at every corner, LVS of the whole
-layout, IR drop, power and the netlist checks pass; slew and the port skew
-of one register stand as pending rows after three attempts (Closure after
-the architecture change, Trial run top-18). The scan shift simulation on all
-21 chains, the SRAM pin check, the four-state check and the floorplan check
-pass on its final databases.
+The design is not signed off. Release 1.0 (commit ddc3b08) ran the whole
+flow and sign-off from a clean clone and repeated run top-17; its top fails
+the release bars on slew and port skew (Release 1.0). Run top-19, after the
+release, adds one step to the top's clock tree: a clock net's loads that lie
+beyond an SRAM from its driver are put behind a buffer past the SRAM's
+nearer end, since no clock wire can cross an SRAM upright. Its whole
+sign-off reads SIGNOFF OPEN: DRC, antennas, clock-pin slew at tt, port skew,
+setup and hold at every corner, LVS of the whole layout, IR drop, power and
+the netlist checks pass; slew at ss stands as a pending row after four
+attempts (Closure after the architecture change, Top run 19). The scan shift
+simulation on all 21 chains, the SRAM pin check, the four-state check and the
+floorplan check pass on its final databases.
 
 Open items:
 
-- Slew at ss on 17 pins (2 at tt): four clock nets above the leaves that the
-  global router runs round the full band between `u_coef1` and `u_coef2`,
-  and one signal net that the global-route repair ran across the partition
-  column. Three attempts missed: a split of the four clock nets in the ECO
-  broke setup (-0.351 ns); buffers in free lanes past the SRAMs at the tree
-  stage doubled the clock nets over 0.75 ns; the clock alone on met4 and met5
-  (run top-18) left 4 pins but 73 router violations, since the detoured clock
-  nets took the met5 rows of the stretches over the partitions. The band
-  carries more wires than its tracks, so the fix is a floorplan change.
-- Port skew at ss: `u_cmd_port.link_valid` 0.783 ns from the mean, behind
-  one of those clock nets; the other 219 port registers pass.
-- Over both levels, routed: insertion 7.741 ns at ss against 6.0 ns, skew
-  2.290 ns at ss, 1.256 ns at tt and 0.765 ns at ff against 0.7 ns; the
-  tree balanced on placement wires to 0.453 ns at ss among the top's flops,
-  and the same detoured clock nets spread it once routed.
-- Flat hold at ff: -0.021 ns in shift mode at
-  `u_power_acc.gen_add[1].gen_step[0].addend[9]`'s scan input, from the
-  port `scan_in[2]`, whose input delay counts from the clock at a scan flop
-  inside `u_beam2` (2.260 ns flat at ff); sign-off, which times the
-  partitions by their views, passes hold at ff (+0.051 ns), and the ECO's
-  0.1 ns hold margin did not reach this path.
-- Partition port budgets in place: the beam outputs of `u_beam0` to
-  `u_beam2` (0.16 to 0.71 ns short in setup at ss, up to 0.21 ns in hold),
-  the coefficient inputs of `u_beam1` (0.048 ns short in setup at ss), and
-  the scan pins, whose budget leaves the top nothing for its wires (Budgets).
+- Slew at ss on 8 pins (none at tt), run top-19: the gated tree's root
+  `net11215`, which the global router runs round the west mouth of the band
+  between `u_coef1` and `u_coef2` (1.016 ns), and three signal nets that the
+  global-route repair buffered straight across an SRAM or the partition
+  column, whose buffers legalization then moved off it (up to 0.857 ns). The
+  drivers are already buf_16; what is left needs buffers at legal places
+  along these routes. Four attempts are recorded.
+- Over both levels, routed (run top-19): insertion 7.489 ns at ss against
+  6.0 ns, skew 1.467 ns at ss and 0.899 ns at tt against 0.7 ns (0.590 ns at
+  ff passes).
+- Flat hold at ff (run top-19): -0.031 ns in func mode and -0.053 ns in
+  shift mode at `u_elem_in.beat_data[25]`; sign-off, which times the
+  partitions by their views, passes hold at ff (+0.066 ns).
+- Partition port budgets in place (run top-19): the beam outputs of all four
+  partitions (0.88 to 0.92 ns short in setup at ss), the broadcast inputs of
+  `u_beam3` (0.093 ns), small misses at ff, and the scan pins, whose budget
+  leaves the top nothing for its wires (Budgets).
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (Closure after the
   architecture change).
-- The release has not been made: the design is not closed.
-- The clock tree stage of the top takes 47 minutes, most of it in loops
+- Release 1.0 is made but not signed off at the top (Release 1.0).
+- The clock tree stage of the top takes 55 minutes, most of it in loops
   that time every register once a round.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (Mutants record).
