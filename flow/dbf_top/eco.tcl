@@ -246,120 +246,6 @@ foreach entry $sharpen {
 puts "eco: $sized clock drivers sized up to clkbuf_16, $moved moved beside their one clock pin"
 global_connect
 puts "eco: $splits clock buffers added"
-
-# Buffer the signal nets whose long wires run round an obstruction
-# The global-route stage's repair buffers long nets on estimated wires, and
-# may stand a buffer over a partition or an SRAM, which legalization then
-# moves off it. In run top-19 three buf_16s drove 0.82 to 0.86 ns edges at
-# ss over such wires: wire12191/A round u_coef2, and wire12459/A and
-# wire12861/A across u_beam2 and u_beam1. A load over the limit less 0.1 ns
-# whose driver stands on the other side of the partition column gets a
-# buf_16 at each mouth of the column, level with the driver, as a channel
-# stretch has; one that lies beyond an SRAM from its driver, within the
-# SRAM's width, gets a buf_16 past the SRAM's nearer end on its side, as the
-# clock tree stage does for clock loads.
-set signal_slew_limit 0.65
-set column_x1 1e12
-set column_x2 0
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "dbf_beam"} {
-    set column_x1 [expr {min($column_x1, [[$inst getBBox] xMin])}]
-    set column_x2 [expr {max($column_x2, [[$inst getBBox] xMax])}]
-  } elseif {[string match sky130_sram_* $master]} {
-    lappend sram_boxes [$inst getBBox]
-  }
-}
-proc sram_across {xd yd xl yl} {
-  foreach box $::sram_boxes {
-    if {min($xd, $xl) >= [$box xMin] && max($xd, $xl) <= [$box xMax]
-        && min($yd, $yl) < [$box yMin] && max($yd, $yl) > [$box yMax]} {
-      return $box
-    }
-  }
-  return ""
-}
-set round_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
-set mouth [ord::microns_to_dbu 12]
-set beyond [ord::microns_to_dbu 25]
-set round_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [string match channel_* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] - xd yd
-  set groups [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [pin_slew [$iterm getName]] <= $signal_slew_limit} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - xl yl
-    if {$xd < $column_x1 && $xl > $column_x2} {
-      dict lappend groups [list [expr {$column_x2 + $mouth}] $yd [expr {$column_x1 - $mouth}]] $iterm
-    } elseif {$xd > $column_x2 && $xl < $column_x1} {
-      dict lappend groups [list [expr {$column_x1 - $mouth}] $yd [expr {$column_x2 + $mouth}]] $iterm
-    } else {
-      set box [sram_across $xd $yd $xl $yl]
-      if {$box eq ""} {
-        continue
-      }
-      set x [expr {$xl - [$box xMin] + $xd - [$box xMin] < [$box xMax] - $xl + [$box xMax] - $xd ?
-        [$box xMin] - $beyond : [$box xMax] + $beyond}]
-      set y [expr {$yd > [$box yMax] ? [$box yMin] - $beyond : [$box yMax] + $beyond}]
-      dict lappend groups [list $x $y] $iterm
-    }
-  }
-  dict for {place loads} $groups {
-    # Take along the antenna diodes that stand beside the moved loads
-    foreach iterm [$net getITerms] {
-      if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $loads $iterm] < 0} {
-        lassign [$iterm getAvgXY] - xi yi
-        foreach load $loads {
-          lassign [$load getAvgXY] - xl yl
-          if {abs($xi - $xl) + abs($yi - $yl) < [ord::microns_to_dbu 30]} {
-            lappend loads $iterm
-            break
-          }
-        }
-      }
-    }
-    set name eco_round_[incr round_buffers]
-    set buffer [odb::dbInst_create $block $round_master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: %s: %d loads behind %s at (%.1f, %.1f)" [$net getName] [llength $loads] ${name}_buffer \
-      [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
-    # A net across the column gets a second buf_16 at the near mouth, so
-    # that the stretch across runs from mouth to mouth; a far buffer alone
-    # left 1,180 to 1,420 um from drivers in the band to the far mouth and
-    # 0.75 to 0.81 ns edges at ss in a trial on run top-19
-    if {[llength $place] == 3} {
-      set near [odb::dbInst_create $block $round_master ${name}_near_buffer]
-      set stretch [odb::dbNet_create $block ${name}_near]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $stretch
-      [$near findITerm A] connect $net
-      [$near findITerm X] connect $stretch
-      $near setLocation [expr {int([lindex $place 2])}] [expr {int([lindex $place 1])}]
-      $near setPlacementStatus PLACED
-      incr round_buffers
-    }
-  }
-}
-global_connect
-puts "eco: $round_buffers buffers put ahead of signal loads beyond an obstruction"
 # Repair setup and hold after the clock edits, which move clock arrivals
 # A stronger clock driver clocks its pins earlier: run top-16's ECO sized 36
 # leaf drivers up and ended at -0.007 ns of setup, since it repaired setup
@@ -369,14 +255,14 @@ puts "eco: $round_buffers buffers put ahead of signal loads beyond an obstructio
 # violations from 17 (16 of them on the clock tree, which it never touches)
 # to 32 and one capacitance violation, with clkbuf_2s driving 600 to 700 um
 # around an SRAM (up to 2.10 ns); the stage reports what is left instead.
-if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0} {
+if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0} {
   repair_timing -setup -setup_margin 0.05
 }
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
 # ff on its own extraction and sign-off read +0.045 ns, but the flat timing
 # over both levels read -0.022 ns at a scan input of u_power_acc, 0.066 ns
 # below the stage on the same path.
-if {[dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0} {
+if {[dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0} {
   repair_timing -hold -hold_margin 0.1
 }
 
