@@ -348,6 +348,19 @@ partition's timing model are estimates.
      - 0
      - 319,220
      - Closure after the architecture change
+   * - top-20
+     - dbf_top
+     - 60305ae, from top-19's routed database; withdrawn in 466a112
+     - the ECO also buffers signal loads over 0.65 ns beyond the partition
+       column (a buf_16 at each mouth) or an SRAM (13 buffers); sign-off:
+       3 slew pins at ss, but setup missed at one clock gate's enable
+     - -0.015 (sign-off, ss)
+     - -0.015
+     - +0.072 (ff)
+     - 0 gcells
+     - 0
+     - 319,620
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -80,7 +80,7 @@ figure differs from release 1.0's, the release's (run top-17's) follows.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | not signed off (SIGNOFF OPEN): slew at ss on one clock net and three signal nets stands as pending after four attempts; every other check passes. Release 1.0: SIGNOFF FAIL with the release bars (slew and port skew) | top-19; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | not signed off (SIGNOFF OPEN): slew at ss on one clock net and three signal nets stands as pending after five attempts; every other check passes. Release 1.0: SIGNOFF FAIL with the release bars (slew and port skew) | top-19; release 1.0 |
 | routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.061 ns at ss, hold +0.066 ns at ff (release 1.0: +0.162 ns, +0.051 ns) | top-19; release 1.0 |
 | top slew and capacitance | no violation | 8 pins over 0.75 ns at ss (worst 1.016 ns), none at tt; no capacitance violation (release 1.0: 17 at ss, worst 1.332 ns, 2 at tt) | top-19; release 1.0 |
 | top router violations, DRC, antennas | 0 | 0, 0, 0 | top-19; release 1.0 |
@@ -125,7 +125,7 @@ beyond an SRAM from its driver are put behind a buffer past the SRAM's
 nearer end, since no clock wire can cross an SRAM upright. Its whole
 sign-off reads SIGNOFF OPEN: DRC, antennas, clock-pin slew at tt, port skew,
 setup and hold at every corner, LVS of the whole layout, IR drop, power and
-the netlist checks pass; slew at ss stands as a pending row after four
+the netlist checks pass; slew at ss stands as a pending row after five
 attempts (Closure after the architecture change, Top run 19). The scan shift
 simulation on all 21 chains, the SRAM pin check, the four-state check and the
 floorplan check pass on its final databases.
@@ -138,7 +138,9 @@ Open items:
   global-route repair buffered straight across an SRAM or the partition
   column, whose buffers legalization then moved off it (up to 0.857 ns). The
   drivers are already buf_16; what is left needs buffers at legal places
-  along these routes. Four attempts are recorded.
+  along these routes. Five attempts are recorded; the fifth (run top-20)
+  buffered the three signal nets in the ECO and left 3 pins, but missed
+  setup by 0.015 ns at a clock gate's enable and was withdrawn.
 - Over both levels, routed (run top-19): insertion 7.489 ns at ss against
   6.0 ns, skew 1.467 ns at ss and 0.899 ns at tt against 0.7 ns (0.590 ns at
   ff passes).
