@@ -325,8 +325,13 @@ timing figures that rest on them are estimates.
 Sign-off
 --------
 
-The partition is signed off. The top of the present architecture is routed
-(run top-17) but not signed off, so the design as a whole is not signed off.
+The partition is signed off. The top is not, so the design as a whole is
+not signed off. Release 1.0 (commit ddc3b08) is built from the same
+layouts as runs beam-route-3 and top-17, and its views are the ones
+described here; with the release bars, which count pending rows as
+failures, its top reads SIGNOFF FAIL on slew and port skew (Release 1.0).
+Run top-19, made after the release, passes the port skew and leaves 8 slew
+pins at ss (Closure after the architecture change); it is not released.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -340,8 +345,9 @@ The partition is signed off. The top of the present architecture is routed
      - pass
      - clock insertion 2.29 ns against its 2.0 ns share
    * - ``dbf_top``
-     - not signed off (run top-17, recorded): SIGNOFF OPEN, with
-       electrical and clocks open on pending rows
+     - not signed off (release 1.0, layout of run top-17): SIGNOFF OPEN
+       with electrical and clocks open on pending rows, SIGNOFF FAIL with
+       the release bars
      - fail: insertion and skew over both levels, flat hold at ff in shift
        mode (-0.021 ns), port budgets of the beam outputs, one coefficient
        group and the scan pins; scan shift, SRAM pins, PLL, hold buffers,
