@@ -106,7 +106,7 @@ $(BEAM)/final.odb $(BEAM)/final.def $(BEAM)/final.v &: $(BEAM)/stamps/final.inpu
 	FLOW_IN=$(BEAM)/results/9_route.odb FLOW_OUT=$(BEAM)/final.odb \
 	  $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(BEAM)/logs/final.log
 
-$(BEAM)/stamps/final.inputs: $(BEAM)/results/9_route.odb flow/common/finish.tcl $(BEAM_TIMING) FORCE
+$(BEAM)/stamps/final.inputs: $(BEAM)/results/9_route.odb flow/common/finish.tcl flow/common/via_resistance.tcl $(BEAM_TIMING) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -142,7 +142,7 @@ $(BEAM_VIEWS)/dbf_beam_%.lib: $(BEAM)/stamps/views.inputs
 $(BEAM_VIEWS)/dbf_beam.lef: $(BEAM_VIEWS)/dbf_beam_tt_025C_1v80.lib
 	test -f $@
 
-$(BEAM)/stamps/views.inputs: $(BEAM)/final.odb flow/common/views.tcl $(BEAM_TIMING) FORCE
+$(BEAM)/stamps/views.inputs: $(BEAM)/final.odb flow/common/views.tcl flow/common/via_resistance.tcl $(BEAM_TIMING) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # Write the netlist that the top's LVS compares the partition with

@@ -17,6 +17,7 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky
 puts "finish: wrote $final.odb, $final.def and $final.v"
 
 # Extract each corner with the kit's rules and annotate the timer
+source flow/common/via_resistance.tcl
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {

@@ -21,6 +21,7 @@ if {[info exists ::env(FLOW_PARASITICS)] && $::env(FLOW_PARASITICS) eq "estimate
   set_corner_parasitics $corner
   estimate_parasitics -placement
 } else {
+  source flow/common/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/[dict get $corner_rules $corner]
   write_spef $views/${design}_$kit_corner.spef

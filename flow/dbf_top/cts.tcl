@@ -186,56 +186,7 @@ cts_elapsed "clock wire repeaters"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock arrival at a pin at one corner, midway between early and late
-proc clock_arrival {name corner {clock core_clk}} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
-}
-
-# Earliest, mean and latest arrival at the top's own flops at one corner
-proc register_arrivals {corner} {
-  set times {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match sky130_fd_sc_hd__* [get_property [$pin instance] ref_name]]} {
-      set time [clock_arrival [get_full_name $pin] $corner]
-      if {$time ne ""} {
-        lappend times $time
-      }
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
-}
-
-# Partition insertion delay from its timing view, midway between its earliest and latest register
-proc view_insertion {corner} {
-  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
-    set in [open $lib]
-    set text [read $in]
-    close $in
-    if {[regexp {cell\s*\(\s*"?dbf_beam"?\s*\)} $text]
-        && [regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> early]
-        && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> late]} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  utl::error FLW 182 "no clock tree path for dbf_beam in $::env(MACRO_LIBS_[string toupper $corner])"
-}
+source flow/dbf_top/clock_arrivals.tcl
 
 # Pad a clock branch, one buffer at a time ahead of its loads, until the
 # measured pin reaches the target at the slow corner

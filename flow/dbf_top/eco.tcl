@@ -56,6 +56,7 @@ read_constraints $::env(FLOW_SDC)
 # The wire of a net as a graph: {"x,y" {{"x,y" length} ...}}
 proc wire_graph {net} {
   set graph [dict create]
+  set segments {}
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set last ""
@@ -79,10 +80,29 @@ proc wire_graph {net} {
       set length [expr {abs($x - $x0) + abs($y - $y0)}]
       dict lappend graph $last [list $point $length]
       dict lappend graph $point [list $last $length]
+      lappend segments [list $x0 $y0 $x $y]
     } elseif {![dict exists $graph $point]} {
       dict set graph $point {}
     }
     set last $point
+  }
+  # A path may start or end inside another path's segment, with no point in
+  # common (run top-23's trunk net clock_trunk_u_beam2_out): join such a
+  # point to both ends of the segment
+  foreach node [dict keys $graph] {
+    lassign [split $node ,] x y
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1
+      if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1))
+          || ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        foreach end [list "$x0,$y0" "$x1,$y1"] {
+          lassign [split $end ,] xe ye
+          set length [expr {abs($x - $xe) + abs($y - $ye)}]
+          dict lappend graph $node [list $end $length]
+          dict lappend graph $end [list $node $length]
+        }
+      }
+    }
   }
   return $graph
 }
@@ -226,6 +246,38 @@ proc measure {label} {
   return $figures
 }
 set found [measure "routed database, extracted"]
+
+# Each partition's flops against the top's mean
+# A partition's flops stand at its clk pin's arrival plus its insertion by
+# its timing view; the gap is the top's mean less that, at each corner, so a
+# positive gap is an early partition (see the alignment below).
+source flow/dbf_top/clock_arrivals.tcl
+proc partition_gaps {} {
+  set means [sampled_register_mean 8]
+  set gaps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "dbf_beam"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    dict for {corner time} [clock_arrivals_at $pin] {
+      set flops [expr {$time + [view_insertion $corner]}]
+      set mean [dict get $means $corner]
+      dict set gaps [$inst getName] $corner [list [expr {$mean - $flops}] $flops $mean]
+    }
+  }
+  return $gaps
+}
+proc report_gaps {gaps label} {
+  dict for {name corners} $gaps {
+    lassign [dict get $corners slow] gap_slow flops_slow mean_slow
+    lassign [dict get $corners fast] gap_fast flops_fast mean_fast
+    puts [format "eco: %s %s: flops at %.3f ns by its view at ss against the top's mean %.3f ns (%+.3f), %.3f against %.3f ns at ff (%+.3f)" \
+      $name $label $flops_slow $mean_slow $gap_slow $flops_fast $mean_fast $gap_fast]
+  }
+}
+set start_gaps [partition_gaps]
+report_gaps $start_gaps "as routed"
 if {$eco_round > 1} {
   set first [measure_file_read $::env(FLOW_ECO_FOUND)]
 } else {
@@ -315,6 +367,7 @@ foreach upper $upper_clock_nets {
   set from [wire_node $graph $x $y]
   set paths {}
   set longest {}
+  set joined 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -322,12 +375,17 @@ foreach upper $upper_clock_nets {
     lassign [$iterm getAvgXY] - x y
     set path [wire_path $graph $from [wire_node $graph $x $y]]
     if {[llength $path] == 0} {
-      utl::error FLW 191 "the wire of [$net getName] doesn't join its driver to [$iterm getName]"
+      puts "eco: the decoded wire of [$net getName] doesn't join its driver to [$iterm getName], so no repeater is planned on it"
+      set joined 0
+      break
     }
     lappend paths [list $iterm [wire_path_length $path]]
     if {[llength $longest] == 0 || [wire_path_length $path] > [wire_path_length $longest]} {
       set longest $path
     }
+  }
+  if {!$joined} {
+    continue
   }
   set half [expr {[wire_path_length $longest] / 2.0}]
   set far {}
@@ -336,8 +394,11 @@ foreach upper $upper_clock_nets {
     if {$length > $half} {
       lappend far $iterm
     }
-    set sinks [clock_sinks [$iterm getInst]]
-    lappend noted [list [[$iterm getInst] getName] {*}[mean_arrivals $sinks]]
+    # A dummy load of the tree builder (clkload*) has no clock sink below it
+    set arrivals [mean_arrivals [clock_sinks [$iterm getInst]]]
+    if {[llength $arrivals] > 0} {
+      lappend noted [list [[$iterm getInst] getName] {*}$arrivals]
+    }
   }
   lappend repeats [list $net $far [wire_path_point $longest 0.5]]
   puts [format "eco: clock net %s, %.2f ns edges, %.0f um of wire to its farthest load: %d loads behind a repeater at (%.1f, %.1f)" \
@@ -828,6 +889,123 @@ foreach entry $restore {
 }
 puts "eco: $restored chains below repeated clock nets given other masters, $delays clock delay buffers put ahead"
 
+# Align each partition's flops with the top's own, as routed
+# The clock tree stage pads each partition's clk pin on placement estimates,
+# so that the partition's registers, its pin arrival plus its insertion by
+# its timing view, meet the mean arrival at the top's own flops. Routing
+# then moves the two apart: in run top-21 the top's flops stood at 6.736 to
+# 7.501 ns at ss and the partitions' at 6.023 to 6.590 ns (early), and in
+# trial run top-23 u_beam2 stood 0.78 ns late, behind its trunk's detour.
+# An early partition launches its beam outputs before the top's port
+# budgets count (0.872 to 0.910 ns short at ss in run top-21); a late one
+# captures its inputs after the top register that drives them. The flat
+# timing counts the top's port budgets from the mean over both levels, so
+# an offset also moves every port path of the top (hold at u_elem_in,
+# -0.041 ns at ff in run top-21).
+# Each partition more than 0.05 ns off at ss gets, first, other masters on
+# the pad cells ahead of the tap that drives its clk pin (clock_pad_* of the
+# clock tree stage and partition_delay_* of an earlier round), each trial
+# kept if it narrows the gap, and then, while it stays early, clock delay
+# buffers ahead of the tap, one at a time, each the master that leaves the
+# smallest gap. The gaps are read after the clock edits above, which keep
+# their wires, so this is done only in a round that put no repeater on an
+# upper clock net and split no leaf net: their new nets have no wires until
+# the round routes them, and a trial on run top-23's database read the
+# partition behind a new repeater 0.11 ns early. Such a round leaves the
+# alignment to the next.
+proc pads_ahead {tap} {
+  set pads {}
+  set inst $tap
+  while {[llength $pads] < 12} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set loads 0
+    foreach iterm [[$driver getNet] getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set inst [$driver getInst]
+    if {$loads != 1 || ![regexp {^(clock_pad_|partition_delay)} [$inst getName]]} {
+      break
+    }
+    lappend pads $inst
+  }
+  return $pads
+}
+set align_masters {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4}
+set pad_masters {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8}
+set aligned 0
+set retuned 0
+set deferred 0
+if {[llength $repeats] > 0 || $splits > 0} {
+  set deferred 1
+  puts "eco: the partitions are aligned in the next round, after this round's new clock nets are routed"
+} else {
+  set gaps [partition_gaps]
+  report_gaps $gaps "before alignment"
+  dict for {name corners} $gaps {
+    set gap [lindex [dict get $corners slow] 0]
+    if {abs($gap) <= 0.05} {
+      continue
+    }
+    set pin $name/clk
+    set tap [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+    if {$tap eq "NULL"} {
+      utl::error FLW 193 "nothing drives $pin"
+    }
+    set tap [$tap getInst]
+    set start [clock_arrival $pin slow]
+    set start_gap $gap
+    foreach pad [pads_ahead $tap] {
+      set original [$pad getMaster]
+      set best $original
+      foreach candidate $pad_masters {
+        $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
+        set trial [expr {$start_gap - ([clock_arrival $pin slow] - $start)}]
+        if {abs($trial) < abs($gap) - 0.001 && [output_slew $pad] <= $clock_slew_limit} {
+          set best [$pad getMaster]
+          set gap $trial
+        }
+      }
+      if {[$pad getMaster] ne $best} {
+        $pad swapMaster $best
+      }
+      if {$best ne $original} {
+        incr retuned
+      }
+    }
+    while {$gap > 0.05} {
+      set best ""
+      set best_gap $gap
+      foreach candidate $align_masters {
+        set buffer [insert_ahead $tap [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate] partition_delay${r}_[expr {$aligned + 1}]]
+        set trial [expr {$start_gap - ([clock_arrival $pin slow] - $start)}]
+        remove_ahead $tap $buffer
+        if {abs($trial) < abs($best_gap) - 0.001} {
+          set best $candidate
+          set best_gap $trial
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      insert_ahead $tap [[ord::get_db] findMaster sky130_fd_sc_hd__$best] partition_delay${r}_[incr aligned]
+      set gap $best_gap
+    }
+    puts [format "eco: %s: pads ahead of %s now %s, %+.3f ns left at ss" $name [$tap getName] \
+      [join [lmap pad [pads_ahead $tap] {string map {sky130_fd_sc_hd__ {}} [[$pad getMaster] getName]}] ", "] $gap]
+  }
+}
+puts "eco: $aligned clock delay buffers put ahead of the partitions, $retuned pads given other masters"
+
+# Read the SDC again after the clock edits
+# The SDC picks the port budgets' reference register from the clock
+# arrivals when it is read. Run top-21's second round kept the register
+# picked before its edits and timed the ports 0.24 ns tighter than sign-off
+# (-0.001 ns where a fresh session read +0.096 ns).
+read_constraints $::env(FLOW_SDC)
+
 # Repair setup and hold after the clock edits, which move clock arrivals
 # A stronger clock driver clocks its pins earlier: run top-16's ECO sized 36
 # leaf drivers up and ended at -0.007 ns of setup, since it repaired setup
@@ -838,7 +1016,7 @@ puts "eco: $restored chains below repeated clock nets given other masters, $dela
 # to 32 and one capacitance violation, with clkbuf_2s driving 600 to 700 um
 # around an SRAM (up to 2.10 ns); the stage reports what is left instead.
 if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0} {
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0} {
   repair_timing -setup -setup_margin 0.05
 }
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
@@ -846,7 +1024,7 @@ if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $
 # over both levels read -0.022 ns at a scan input of u_power_acc, 0.066 ns
 # below the stage on the same path.
 if {[dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0} {
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0} {
   repair_timing -hold -hold_margin 0.1
 }
 
@@ -1057,7 +1235,14 @@ foreach entry $restore {
     incr mismatched
   }
 }
-if {$eco_round < 3 && ([llength $repeats] > 0 || $mismatched > 0 || [dict get $result setup] < 0
+set gaps [partition_gaps]
+report_gaps $gaps "after the round"
+dict for {name corners} $gaps {
+  if {abs([lindex [dict get $corners slow] 0]) > 0.05} {
+    incr mismatched
+  }
+}
+if {$eco_round < 3 && ([llength $repeats] > 0 || $mismatched > 0 || $deferred || [dict get $result setup] < 0
     || [dict get $result hold] < 0 || [dict get $result slew] > 0)} {
   set this_round ${base}_round$eco_round.odb
   file rename -force $::env(FLOW_OUT) $this_round

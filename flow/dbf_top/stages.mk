@@ -76,12 +76,12 @@ $(TOP)/reports/place.png: $(TOP)/reports/place_slow.txt flow/scripts/layout_imag
 	  -rd lefs="$(PLATFORM_LEFS) $(MACRO_LEFS)"
 
 # Clock tree and routing
-$(eval $(call stage,8_cts,flow/dbf_top/cts.tcl,$(TOP)/results/7_place.odb,$(TIMING)))
+$(eval $(call stage,8_cts,flow/dbf_top/cts.tcl,$(TOP)/results/7_place.odb,$(TIMING) flow/dbf_top/clock_arrivals.tcl))
 $(eval $(call stage,9_global_route,flow/dbf_top/global_route.tcl,$(TOP)/results/8_cts.odb,$(TIMING)))
 $(eval $(call stage,10_route,flow/dbf_top/route.tcl,$(TOP)/results/9_global_route.odb,$(TIMING)))
 
 # Repair what the extracted routes still break, on the routed database
-$(eval $(call stage,11_eco,flow/dbf_top/eco.tcl,$(TOP)/results/10_route.odb,$(TIMING) flow/common/extract.tcl))
+$(eval $(call stage,11_eco,flow/dbf_top/eco.tcl,$(TOP)/results/10_route.odb,$(TIMING) flow/common/extract.tcl flow/common/via_resistance.tcl flow/dbf_top/clock_arrivals.tcl))
 
 # Write the final database, DEF and netlist, and report the routed top in func mode
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/stamps/final.inputs
@@ -89,7 +89,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/stamps/final.inputs
 	DBF_MODE=func FLOW_IN=$(TOP)/results/11_eco.odb FLOW_OUT=$(TOP)/final.odb \
 	  $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(TOP)/logs/final.log
 
-$(TOP)/stamps/final.inputs: $(TOP)/results/11_eco.odb flow/common/finish.tcl $(TIMING) $(CONFIG) FORCE
+$(TOP)/stamps/final.inputs: $(TOP)/results/11_eco.odb flow/common/finish.tcl flow/common/via_resistance.tcl $(TIMING) $(CONFIG) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 
 # Report shift mode on the parasitics that the final step extracted
