@@ -142,7 +142,7 @@ $(BEAM_VIEWS)/dbf_beam_%.lib: $(BEAM)/stamps/views.inputs
 $(BEAM_VIEWS)/dbf_beam.lef: $(BEAM_VIEWS)/dbf_beam_tt_025C_1v80.lib
 	test -f $@
 
-$(BEAM)/stamps/views.inputs: $(BEAM)/final.odb flow/common/views.tcl flow/common/via_resistance.tcl $(BEAM_TIMING) FORCE
+$(BEAM)/stamps/views.inputs: $(BEAM)/final.odb flow/common/views.tcl $(BEAM_TIMING) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # Write the netlist that the top's LVS compares the partition with

@@ -135,7 +135,7 @@ $(TOP_VIEWS)/dbf_top_%.lib: $(TOP)/stamps/views.inputs
 $(TOP_VIEWS)/dbf_top.lef: $(TOP_VIEWS)/dbf_top_tt_025C_1v80.lib
 	test -f $@
 
-$(TOP)/stamps/views.inputs: $(TOP)/final.odb flow/common/views.tcl flow/common/via_resistance.tcl flow/common/corners.tcl $(SDC_FILE) \
+$(TOP)/stamps/views.inputs: $(TOP)/final.odb flow/common/views.tcl flow/common/corners.tcl $(SDC_FILE) \
     $(MACRO_LIBS_SLOW) $(MACRO_LIBS_TYPICAL) $(MACRO_LIBS_FAST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 

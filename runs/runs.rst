@@ -402,6 +402,44 @@ partition's timing model are estimates.
      - 0
      -
      - Closure after the architecture change
+   * - beam-route-4
+     - dbf_beam
+     - 9c8b74a with the partition's scan budget raised to 0.4 of the period plus 3.0 ns
+     - trial, rejected: the route stage stopped in its antenna repair on the
+       global routes (GRT-0232, routing congestion too high, after 102
+       diodes)
+     -
+     -
+     -
+     - 0 gcells before the repair
+     -
+     -
+     - Closure after the architecture change
+   * - beam-route-5
+     - dbf_beam
+     - as beam-route-4, with ``repair_antennas -allow_congestion``
+     - trial, stopped: detailed routing at 559 violations in its ninth
+       iteration
+     -
+     -
+     -
+     -
+     - 559
+     -
+     - Closure after the architecture change
+   * - top-24
+     - dbf_top
+     - 2b02fc3, from synthesis, on views with the kit's via resistances
+     - withdrawn at global route: the moved placement left setup -0.976 ns
+       and 39 slew pins after the stage's repair (run top-19: +0.024 ns,
+       none); the ECO's partition alignment never ran on it
+     - -0.976 (global route)
+     -
+     - +0.061
+     - 0 gcells
+     -
+     -
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -21,7 +21,12 @@ if {[info exists ::env(FLOW_PARASITICS)] && $::env(FLOW_PARASITICS) eq "estimate
   set_corner_parasitics $corner
   estimate_parasitics -placement
 } else {
-  source flow/common/via_resistance.tcl
+  # The cut layers keep the platform's zero via resistance here, unlike the
+  # ECO's and the final stage's extraction: views written with the kit's via
+  # resistances moved the partition's arcs by about 1 ps, which moved the
+  # top's placement, and run top-24's global routes then read -0.976 ns of
+  # setup where run top-19's read +0.024 ns (Closure after the architecture
+  # change, Top run 24).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/[dict get $corner_rules $corner]
   write_spef $views/${design}_$kit_corner.spef

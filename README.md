@@ -74,7 +74,14 @@ not yet signed off as a whole. Trial run top-23 (commit 9d222c1), a clock
 spine for the top's gates and upper register tree, was withdrawn before its
 sign-off: its routed clock came 0.7 to 1.3 ns later than placed on the
 spine's long tap wires (Closure after the architecture change, Trial run
-top-23), and the flow is run top-21's again.
+top-23), and the flow is run top-21's again. Run top-24 (commit 2b02fc3)
+added an ECO step that aligns each partition's flops with the top's own as
+routed, on partition views that now gave the vias their resistance; the
+views moved the top's placement, its global routes read -0.976 ns of setup
+after their repair, and it was withdrawn before detailed routing. The views
+went back, and run top-25, the committed flow with the alignment on run
+top-21's placement, had not reached its ECO when this README was written
+(Closure after the architecture change, Top run 24).
 
 ## Targets and results
 
@@ -177,28 +184,37 @@ Open items:
   partitions (0.872 to 0.910 ns short in setup at ss), the broadcast inputs
   of `u_beam3` (0.321 ns), small misses in hold, and the scan pins, whose
   budget leaves the top nothing for its wires (Budgets).
-- The partition's timing views and the final stage's extraction still
-  count vias as shorts; sign-off's extraction and the ECO's give them the
-  kit's resistances. A change rebuilds the partition's views and every
-  stage of the top.
-- The top's ECO keeps the SDC's port reference register, picked when the
-  SDC is read, through a round whose clock edits move it: its second round
-  timed the ports 0.24 ns tighter than sign-off and read -0.001 ns where a
-  fresh session and sign-off read +0.096 ns. Reading the SDC again after
-  the edits is in commit 9d222c1 with the spine, and left out of the flow
-  with it (Closure after the architecture change, Top run 21).
-- The ECO's walk of a routed clock wire does not join a path that ends
-  inside another path's segment, and it stops the stage there (FLW-0191);
-  run top-21's nets never had one, trial run top-23's trunk did. The fix is
-  in commit 9d222c1, left out of the flow with the spine.
+- The ECO now aligns each partition's flops with the top's mean as routed
+  (pads ahead of the partition's tap take other masters, clock delay
+  buffers go ahead of it), reads the SDC again after its clock edits, and
+  joins a routed wire's path that ends inside another's segment (commit
+  2b02fc3). The alignment was tried on trial run top-23's routed database
+  only, where the partitions were late behind their trunk's detour, which
+  pads cannot speed up; it has not yet run in a full flow, so the figures
+  above are still run top-21's.
+- The partition's timing views count vias as shorts, where sign-off's,
+  the ECO's and now the final stage's extraction give them the kit's
+  resistances. Views with the resistances moved the partition's arcs by
+  about 1 ps, which moved the top's placement; run top-24's global routes
+  then read -0.976 ns of setup and 39 slew pins after their repair, where
+  run top-19's read +0.024 ns. The global-route stage's sensitivity to a
+  moved placement is not traced.
+- The partition's scan budget leaves the top nothing for its wires (the
+  scan groups of the flat comparison fail by design). A larger budget (0.4
+  of the period plus 3.0 ns) moved the partition's placement, and its route
+  stage stopped in the antenna repair (GRT-0232) and, with the repair
+  allowed to leave congestion, stood at 559 detailed-routing violations
+  (trial runs beam-route-4 and beam-route-5).
 - Whether the sign-off command with `--release` counts the project's own
   rows in `signoff/pending` as open items was not tried.
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (Closure after the
   architecture change).
 - Release 1.0 is made but not signed off at the top (Release 1.0).
-- The clock tree stage of the top takes 55 minutes, most of it in loops
-  that time every register once a round.
+- The clock tree stage of the top takes 55 to 75 minutes, most of it in
+  loops that time every register once a round: each register's timing
+  paths carry tags that name every pin of the flow mode's scan-data
+  exception, and reading one register's clock arrival takes about 45 ms.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (Mutants record).
 - The bench applies the power-up reset twice: in two-state simulation a reset
