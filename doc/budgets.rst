@@ -8,7 +8,7 @@ specification covers a path, the clock or the supply across both levels, it
 is shared out between them, and each level is signed off against its own
 share. The partition's figures below come from run beam-route-3, whose
 recorded sign-off reads SIGNOFF PASS. The top of the present architecture has
-been routed in run top-16, which is not signed off (runs/closure.rst), and
+been routed in run top-16, which is not signed off (Closure after the architecture change), and
 its column gives that run's figures.
 
 Top-level ports
@@ -152,7 +152,10 @@ top's own pin budget, so it leaves the top nothing for its wires and buffers
 between the pin and the partition (about 2.4 ns at ss), and the top's part of
 these groups fails by design in ``func`` mode. Flat, these paths keep
 0.448 ns of slack at ss or more (run top-16, ``u_beam3``'s scan outputs). The fix is a larger scan budget in the partition's
-constraints, which needs a new partition run.
+constraints, which needs a new partition run. Trial runs beam-route-4 and
+beam-route-5 took it to 0.4 of the period plus 3.0 ns; the partition's
+placement moved, and neither routed (Closure after the architecture change, Partition scan
+budget: two trial runs), so the budget stays as it is.
 
 Clock insertion and skew
 ------------------------

@@ -99,7 +99,7 @@ Hand-off
 
 ``make handoff`` wrote the views of both levels and the PLL into the release
 folder; each is listed with its size and checksum in the hand-off record,
-which that run generated (runs/handoff.rst at commit 197491e; the file now
+which that run generated (Hand-off views at commit 197491e; the record now
 lists the views of run top-22). The top's Liberty model matches the routed top's
 own timing at ss, tt and ff (largest difference 1.29 ps, against the 50 ps
 tolerance), and the check fails on the perturbed arc, as it must.

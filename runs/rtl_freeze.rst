@@ -44,7 +44,7 @@ cites the report that called for it.
        levels, and a carry-select adder in the second cycle; the power
        accumulators take their squares and sums the same way. The latency
        stays 24 cycles.
-     - runs/top_synthesis.rst: the stock map missed by 9.95 ns on a
+     - Top synthesis: the stock map missed by 9.95 ns on a
        ripple-carry chain of the calibration products, and the delay map
        that met it gave the top 26,868 cells against its estimate of 15,000
 
@@ -105,7 +105,7 @@ and the whole partition sign-off gave:
      - 297 of 297 (100%)
      - pass, 29 of 30 and 19 of 20 control
 
-The two survivors at the top are listed in runs/mutants.rst:
+The two survivors at the top are listed in Mutant survivors:
 ``u_port_stage0.bcast_valid_q`` without its reset, which no pin shows
 because the stray beat carries pair 0 and is flushed before the history is
 clean, and the reference clock mux's select stuck at 0, which the scan
