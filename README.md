@@ -197,8 +197,10 @@ Open items:
   resistances. Views with the resistances moved the partition's arcs by
   about 1 ps, which moved the top's placement; run top-24's global routes
   then read -0.976 ns of setup and 39 slew pins after their repair, where
-  run top-19's read +0.024 ns. The global-route stage's sensitivity to a
-  moved placement is not traced.
+  run top-19's read +0.024 ns: a schedule clock gate stood a coefficient
+  SRAM's row away from the cell that drives its enable, and its clock came
+  2.5 ns before the register that launches the enable, since the balancing
+  pads flops and not gates.
 - The partition's scan budget leaves the top nothing for its wires (the
   scan groups of the flat comparison fail by design). A larger budget (0.4
   of the period plus 3.0 ns) moved the partition's placement, and its route
