@@ -440,6 +440,20 @@ partition's timing model are estimates.
      -
      -
      - Closure after the architecture change
+   * - top-25
+     - dbf_top
+     - 2b02fc3 with the views of e4f627a, from the clock tree stage on run top-21's placement
+     - the ECO aligns each partition's flops with the top's mean as routed
+       (within 0.03 ns at ss); whole sign-off: SIGNOFF PASS; own checks:
+       flat hold passes, skew 0.759 ns at ss, insertion 7.495 ns, beam
+       output and scan budgets fail
+     - +0.012 (sign-off, ss)
+     - 0.000
+     - +0.058
+     - 0 gcells
+     - 0
+     - 320,140
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-21: the PLL in the southwest corner, the alignment
+The routed top of run top-25: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -80,15 +80,21 @@ routed, on partition views that now gave the vias their resistance; the
 views moved the top's placement, its global routes read -0.976 ns of setup
 after their repair, and it was withdrawn before detailed routing. The views
 went back, and run top-25, the committed flow with the alignment on run
-top-21's placement, had not reached its ECO when this README was written
-(Closure after the architecture change, Top run 24).
+top-21's placement, is the latest routed top (Closure after the
+architecture change, Top run 25): its ECO aligned the four partitions'
+flops with the top's mean to within 0.03 ns at ss (0.69 to 0.73 ns early
+as routed), and `signoff run signoff/dbf_top.toml` reads SIGNOFF PASS (30
+checks, the recorded figures within their 2%). Flat hold now passes at ff
+in both modes and skew passes at tt; the project's own checks still miss
+insertion and skew at ss, which `signoff/pending` lists, and fail on the
+partitions' output and scan budgets.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-21 is the latest routed top; where its
+view, so they are estimates. Run top-25 is the latest routed top; where its
 figure differs from release 1.0's, the release's (run top-17's) follows.
 
 | target | limit | measured | run |
@@ -105,22 +111,22 @@ figure differs from release 1.0's, the release's (run top-17's) follows.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded, with an empty pending list; with the release bars on a clean clone, SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-21, top-22; release 1.0 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.096 ns at ss, hold +0.058 ns (release 1.0: +0.162 ns, +0.051 ns) | top-21; release 1.0 |
-| top slew and capacitance | no violation | none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-21; release 1.0 |
-| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-21; release 1.0 |
-| LVS of the whole top | pass | pass | top-21; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-25, top-22; release 1.0 |
+| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.012 ns at ss, hold +0.058 ns (run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-25; release 1.0 |
+| top slew and capacitance | no violation | none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-25; release 1.0 |
+| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-25; release 1.0 |
+| LVS of the whole top | pass | pass | top-25; release 1.0 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 7.501 ns at ss (release 1.0: 7.741 ns); missed, listed in `signoff/pending` after five attempts, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-21, own checks; release 1.0 |
-| clock skew over both levels | 0.7 ns | 1.477 ns at ss, 0.935 ns at tt, 0.609 ns at ff (release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss and tt, listed in `signoff/pending`, best 1.467 and 0.899 ns (top-19) | top-21, own checks; release 1.0 |
-| port skew | 0.5 ns at ss | pass at every corner (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-21; release 1.0 |
-| `core_clk_out` against the port registers | 0.7 ns | -0.187 ns at ss, -0.321 ns at tt, -0.233 ns at ff (release 1.0: -0.197, -0.310 and -0.223 ns) | top-21, own checks; release 1.0 |
-| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-21; release 1.0 |
-| flat setup and hold over both levels | not negative | +0.096 ns setup at ss; hold -0.041 ns at ff in func mode and -0.063 ns in shift mode, at `u_elem_in.beat_data[25]`; every net annotated (release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-21, own checks; release 1.0 |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget), the beam outputs of all four partitions (0.872 to 0.910 ns short in setup at ss, up to 0.024 ns at ff), the broadcast inputs of `u_beam3` (0.321 ns) and the beam outputs' hold of `u_beam2` at ss (0.001 ns) and `u_beam0` at ff (0.015 ns) (release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-21, own checks; release 1.0 |
+| clock insertion over both levels | 6.0 ns | 7.495 ns at ss (run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-25, own checks; release 1.0 |
+| clock skew over both levels | 0.7 ns | 0.759 ns at ss, 0.516 ns at tt, 0.357 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-25, own checks; release 1.0 |
+| port skew | 0.5 ns at ss | pass at every corner (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-25; release 1.0 |
+| `core_clk_out` against the port registers | 0.7 ns | -0.417 ns at ss, -0.448 ns at tt, -0.318 ns at ff (run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-25, own checks; release 1.0 |
+| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-25; release 1.0 |
+| flat setup and hold over both levels | not negative | +0.043 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.046 ns in shift mode; every net annotated (run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-25, own checks; release 1.0 |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget), the beam outputs of all four partitions (1.100 to 1.151 ns short in setup at ss, 0.077 to 0.103 ns at ff) and the coefficient inputs' hold of `u_beam0` at ss (0.005 ns) (run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-25, own checks; release 1.0 |
 | static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-17 |
 | PLL supply drop at 3 mA | 2% | 0.0077% | top-17, own checks |
-| hold buffers | under 8% of cell area | 3.32% of the top (1,063 buffers; release 1.0: 3.03%) | top-21, own checks; release 1.0 |
+| hold buffers | under 8% of cell area | 3.28% of the top (1,050 buffers; run top-21: 3.32%; release 1.0: 3.03%) | top-25, own checks; release 1.0 |
 
 ## Outline
 
@@ -160,38 +166,36 @@ simulation on all chains, the SRAM pin check and the floorplan check pass
 on its final databases. Run top-22 ran the same flow (commit 9ca6ba0) on a
 clean clone from an empty build folder with `make signoff
 SIGNOFF_ARGS=--release`: every database came out bit-identical, and both
-levels read SIGNOFF PASS with the release bars. The design is not signed
-off as a whole: the project's own checks fail at the top on the items
-below, so `make signoff` fails at its end.
+levels read SIGNOFF PASS with the release bars. Run top-25 (commit
+2b02fc3's flow on run top-21's placement) adds the ECO's partition
+alignment; its whole sign-off reads SIGNOFF PASS (30 checks) and the scan
+shift simulation, the SRAM pin check and the floorplan check pass on its
+final databases. The design is not signed off as a whole: the project's
+own checks fail at the top on the items below, so `make signoff` fails at
+its end.
 
 Open items:
 
-- Over both levels, routed (run top-21): insertion 7.501 ns at ss against
-  6.0 ns, skew 1.477 ns at ss and 0.935 ns at tt against 0.7 ns (0.609 ns at
-  ff passes). The top's 4,650 sinks lie from 6.736 to 7.501 ns at ss and the
-  partitions' from 6.023 to 6.590 ns, so the top's own spread alone is over
-  the skew limit. Both stand in `signoff/pending` under the project's own
-  keys, with five attempts and what limits them. Trial run top-23's spine
-  brought the top's flops to 5.15 to 5.62 ns before routing, but its tap
-  wires grew by 0.7 to 1.3 ns routed; the next attempt needs tap buffers
-  where their loads are, and the partitions aligned by their latest flop
-  rather than their mean (Closure after the architecture change, Trial run
-  top-23).
-- Flat hold at ff (run top-21): -0.041 ns in func mode and -0.063 ns in
-  shift mode at `u_elem_in.beat_data[25]`; sign-off, which times the
-  partitions by their views, passes hold (+0.058 ns).
-- Partition port budgets in place (run top-21): the beam outputs of all four
-  partitions (0.872 to 0.910 ns short in setup at ss), the broadcast inputs
-  of `u_beam3` (0.321 ns), small misses in hold, and the scan pins, whose
-  budget leaves the top nothing for its wires (Budgets).
-- The ECO now aligns each partition's flops with the top's mean as routed
-  (pads ahead of the partition's tap take other masters, clock delay
-  buffers go ahead of it), reads the SDC again after its clock edits, and
-  joins a routed wire's path that ends inside another's segment (commit
-  2b02fc3). The alignment was tried on trial run top-23's routed database
-  only, where the partitions were late behind their trunk's detour, which
-  pads cannot speed up; it has not yet run in a full flow, so the figures
-  above are still run top-21's.
+- Over both levels, routed (run top-25): insertion 7.495 ns at ss against
+  6.0 ns, and skew 0.759 ns at ss against 0.7 ns (0.516 ns at tt and 0.357
+  ns at ff pass). The ECO aligned the partitions' flops with the top's mean
+  (within 0.03 ns at ss; 0.69 to 0.73 ns early as routed), so the skew is
+  now the top's own spread, 6.736 to 7.495 ns at ss. Both stand in
+  `signoff/pending` under the project's own keys, with the attempts and
+  what limits them. Trial run top-23's spine brought the top's flops to
+  5.15 to 5.62 ns before routing, but its tap wires grew by 0.7 to 1.3 ns
+  routed; the next attempt needs tap buffers where their loads are
+  (Closure after the architecture change, Trial run top-23 and Top run 25).
+- Partition port budgets in place (run top-25): the beam outputs of all four
+  partitions (the top's part 1.100 to 1.151 ns over its share at ss, 0.077
+  to 0.103 ns at ff; 0.872 to 0.910 ns at ss in run top-21, before the
+  partitions were aligned to launch 0.7 ns later), the coefficient inputs'
+  hold of `u_beam0` at ss (0.005 ns), and the scan pins, whose budget leaves
+  the top nothing for its wires (Budgets). Flat timing of those paths
+  passes (beam outputs +2.94 ns at ss).
+- Sign-off setup at ss is +0.012 ns on run top-25, against +0.096 ns on run
+  top-21; the path behind it was not read. The ECO's three rounds took 100
+  minutes, against 20 in run top-21; the cause was not looked at.
 - The partition's timing views count vias as shorts, where sign-off's,
   the ECO's and now the final stage's extraction give them the kit's
   resistances. Views with the resistances moved the partition's arcs by
