@@ -194,7 +194,9 @@ Open items:
   the top nothing for its wires (Budgets). Flat timing of those paths
   passes (beam outputs +2.94 ns at ss).
 - Sign-off setup at ss is +0.012 ns on run top-25, against +0.096 ns on run
-  top-21; the path behind it was not read. The ECO's three rounds took 100
+  top-21, at the output `scan_out[20]` from `u_beam3/scan_out[3]`: the
+  aligned partition's clock comes about 0.7 ns later and takes that
+  port's margin. The ECO's three rounds took 100
   minutes, against 20 in run top-21; the cause was not looked at.
 - The partition's timing views count vias as shorts, where sign-off's,
   the ECO's and now the final stage's extraction give them the kit's
