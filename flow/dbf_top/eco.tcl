@@ -902,7 +902,15 @@ puts "eco: $restored chains below repeated clock nets given other masters, $dela
 # timing counts the top's port budgets from the mean over both levels, so
 # an offset also moves every port path of the top (hold at u_elem_in,
 # -0.041 ns at ff in run top-21).
-# Each partition more than 0.05 ns off at ss gets, first, other masters on
+# The target is 0.025 ns early at ss, within 0.025 ns. Both budgets that
+# count from the partition's reference register against the top's and have
+# little room gain when the partition is clocked a little early: the beam
+# outputs' setup (the top's part 0.05 to 0.11 ns inside its share in run
+# top-25, without the first round's hold buffers, and the late partitions the
+# tightest) and the coefficient inputs' hold at ss (u_beam0, 0.005 ns over).
+# The two sides that lose have more: the inputs' setup (2.0 ns) and the beam
+# outputs' hold at ff (0.067 ns).
+# Each partition outside that window at ss gets, first, other masters on
 # the pad cells ahead of the tap that drives its clk pin (clock_pad_* of the
 # clock tree stage and partition_delay_* of an earlier round), each trial
 # kept if it narrows the gap, and then, while it stays early, clock delay
@@ -935,6 +943,8 @@ proc pads_ahead {tap} {
 }
 set align_masters {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4}
 set pad_masters {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8}
+set align_target 0.025
+set align_window 0.025
 set aligned 0
 set retuned 0
 set deferred 0
@@ -946,7 +956,7 @@ if {[llength $repeats] > 0 || $splits > 0} {
   report_gaps $gaps "before alignment"
   dict for {name corners} $gaps {
     set gap [lindex [dict get $corners slow] 0]
-    if {abs($gap) <= 0.05} {
+    if {abs($gap - $align_target) <= $align_window} {
       continue
     }
     set pin $name/clk
@@ -963,7 +973,7 @@ if {[llength $repeats] > 0 || $splits > 0} {
       foreach candidate $pad_masters {
         $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
         set trial [expr {$start_gap - ([clock_arrival $pin slow] - $start)}]
-        if {abs($trial) < abs($gap) - 0.001 && [output_slew $pad] <= $clock_slew_limit} {
+        if {abs($trial - $align_target) < abs($gap - $align_target) - 0.001 && [output_slew $pad] <= $clock_slew_limit} {
           set best [$pad getMaster]
           set gap $trial
         }
@@ -975,14 +985,14 @@ if {[llength $repeats] > 0 || $splits > 0} {
         incr retuned
       }
     }
-    while {$gap > 0.05} {
+    while {$gap - $align_target > $align_window} {
       set best ""
       set best_gap $gap
       foreach candidate $align_masters {
         set buffer [insert_ahead $tap [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate] partition_delay${r}_[expr {$aligned + 1}]]
         set trial [expr {$start_gap - ([clock_arrival $pin slow] - $start)}]
         remove_ahead $tap $buffer
-        if {abs($trial) < abs($best_gap) - 0.001} {
+        if {abs($trial - $align_target) < abs($best_gap - $align_target) - 0.001} {
           set best $candidate
           set best_gap $trial
         }
@@ -1015,16 +1025,22 @@ read_constraints $::env(FLOW_SDC)
 # violations from 17 (16 of them on the clock tree, which it never touches)
 # to 32 and one capacitance violation, with clkbuf_2s driving 600 to 700 um
 # around an SRAM (up to 2.10 ns); the stage reports what is left instead.
-if {[dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0} {
+# A round that leaves the alignment to the next leaves the repair too, since
+# the alignment moves the partitions' clocks by up to 0.7 ns at ss. Run
+# top-25's first round repaired hold with the partitions still 0.2 ns early
+# at ff and put a dlygate4sd3_1 on 84 of the 96 beam data outputs. They stayed
+# after the second round aligned the partitions, 1.2 ns each at ss, and took
+# the top's part of the beam outputs' budget 1.10 to 1.15 ns over its share.
+if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0)} {
   repair_timing -setup -setup_margin 0.05
 }
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
 # ff on its own extraction and sign-off read +0.045 ns, but the flat timing
 # over both levels read -0.022 ns at a scan input of u_power_acc, 0.066 ns
 # below the stage on the same path.
-if {[dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0} {
+if {!$deferred && ([dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0)} {
   repair_timing -hold -hold_margin 0.1
 }
 
@@ -1238,7 +1254,7 @@ foreach entry $restore {
 set gaps [partition_gaps]
 report_gaps $gaps "after the round"
 dict for {name corners} $gaps {
-  if {abs([lindex [dict get $corners slow] 0]) > 0.05} {
+  if {abs([lindex [dict get $corners slow] 0] - $align_target) > $align_window} {
     incr mismatched
   }
 }
