@@ -9,7 +9,7 @@ leaves 'negative:NAME' there instead.
 The verdict is
 - PASS when nothing failed;
 - OPEN when every failed check failed only on items that signoff/pending
-  lists under the project's own key 'own:LEVEL:ITEM' (ITEM may hold *), each
+  lists under the project's own key 'own/LEVEL/ITEM' (ITEM may hold *), each
   printed with its reason; the exit status is then 0, as for the sign-off
   command's OPEN, unless --release is given, which leaves nothing open;
 - FAIL otherwise: an item that no row lists, a check that failed without a
@@ -30,7 +30,11 @@ ITEM = re.compile(r"^(\S+)\s+(PASS|FAIL|NOTE)\b")
 
 
 def pending_rows(path, level):
-    """Rows 'own:LEVEL:ITEM  reason' of the pending list for one level."""
+    """Rows 'own/LEVEL/ITEM  reason' of the pending list for one level.
+
+    The key holds no colon, so that the sign-off command, whose keys are
+    NAME:CHECK, leaves the row to the project.
+    """
     rows = []
     if not os.path.exists(path):
         return rows
@@ -40,7 +44,7 @@ def pending_rows(path, level):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
             key, _, reason = line.partition("  ")
-            parts = key.strip().split(":", 2)
+            parts = key.strip().split("/", 2)
             if len(parts) == 3 and parts[0] == "own" and parts[1] == level:
                 rows.append((parts[2], reason.strip()))
     return rows
@@ -72,12 +76,14 @@ def selftest():
                 out.write(text)
             return path
 
-        listed = write("listed", "own:top:clock/insertion/*  best 7.5 ns\n")
-        other = write("other", "own:beam:clock/insertion/*  another level\n")
+        listed = write("listed", "own/top/clock/insertion/*  best 7.5 ns\n")
+        other = write("other", "own/beam/clock/insertion/*  another level\n")
+        colon = write("colon", "own:top:clock/insertion/*  old key\n")
         cases = [
             ("listed item", "clock\n", listed, [], 0, "OPEN"),
             ("listed item at a release", "clock\n", listed, ["--release"], 1, "OPEN"),
             ("unlisted item", "clock\n", other, [], 1, "FAIL"),
+            ("item under a key with colons", "clock\n", colon, [], 1, "FAIL"),
             ("check without a FAIL item", "clock\ncrash\n", listed, [], 1, "FAIL"),
             ("check without a log", "missing\n", listed, [], 1, "FAIL"),
             ("negative check that passed", "clock\nnegative:clock_tight\n", listed, [], 1, "FAIL"),
@@ -134,7 +140,7 @@ def main():
                 errors.append(f"{check}: {item} failed and signoff/pending does not list it")
     for pattern, _ in rows:
         if pattern not in used:
-            errors.append(f"signoff/pending lists own:{args.level}:{pattern}, under which nothing failed: remove the row")
+            errors.append(f"signoff/pending lists own/{args.level}/{pattern}, under which nothing failed: remove the row")
 
     for check, item, reason in open_items:
         print(f"own checks of {args.level}: open {item} ({check}): {reason}")

@@ -40,7 +40,7 @@ The routed partition of run beam-route-3, its cells coloured by unit.
 `make signoff` builds both levels to GDS, runs `signoff` on each and then the
 project's own checks, and `make handoff` writes the hand-off views. The own
 checks of a level end in PASS, FAIL, or OPEN when every item that failed is
-listed in `signoff/pending` under the project's own key `own:LEVEL:ITEM`
+listed in `signoff/pending` under the project's own key `own/LEVEL/ITEM`
 with its best figure and what limits it (`scripts/own_verdict.py`); an
 unlisted item, a check that could not run, a negative check that passed,
 or a row under which nothing failed is a FAIL, and a release leaves nothing
