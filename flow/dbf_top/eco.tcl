@@ -1080,12 +1080,15 @@ foreach inst [$block getInsts] {
 set edge_blocks [lmap edge $edge_blockages {odb::dbBlockage_create $block {*}[lrange $edge 0 3]}]
 puts "eco: [llength $edge_cells] cells moved off the partitions' side edges"
 
-# Move only new, resized and edge cells
+# Move only new, resized and moved cells
+# A delay cell moved beside its load stands on the load's pin, which may lie
+# on an SRAM's edge. Locked there, hold13084 overlapped u_align_b in run
+# top-26's third round and left 7 met1 shorts and a cell off its site.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edge_cells $inst] < 0} {
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
