@@ -107,8 +107,10 @@ in both modes.
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - within the worst of all paths
-     - fail (run top-16): the top's share 0.048 ns short in setup at ss in
-       ``u_beam1``; the other copies pass at ss and ff
+     - fail (run top-26): the top's share 0.005 ns short in hold at ss in
+       ``u_beam0``, whose capture registers in ``dbf_coef_load(0)`` are
+       clocked about 0.22 ns before the partition's reference register;
+       every other copy and side passes at ss and ff
    * - ``rst_n``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
@@ -118,9 +120,10 @@ in both modes.
      - 6.5 ns
      - 5.26 ns, 33.14 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
-     - fail (run top-16): the top's share 0.69, 0.64 and 0.16 ns short in
-       setup at ss in ``u_beam0`` to ``u_beam2``, and up to 0.22 ns in hold
-       at ss and 0.07 ns at ff; ``u_beam3`` passes
+     - pass in every copy at ss and ff (run top-26): the top's share
+       0.092 to 0.130 ns to spare in setup at ss and 0.066 to 0.081 ns in
+       hold at ff; run top-25 failed by 1.10 to 1.15 ns at ss, behind hold
+       buffers that its ECO put in before aligning the partitions
 
 The partition's scan pins have the same 40% as the top's. The partition alone
 counts its budgets from the mean arrival at its own flops. In the top, the

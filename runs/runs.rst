@@ -454,6 +454,33 @@ partition's timing model are estimates.
      - 0
      - 320,140
      - Closure after the architecture change
+   * - top-26, first run
+     - dbf_top
+     - 2d794a7, from the ECO on run top-25's routed database
+     - stopped in the ECO's third round: a delay cell moved onto an SRAM's
+       pin and locked there (DPL-0033, 7 met1 shorts)
+     -
+     -
+     -
+     -
+     - 7
+     -
+     - Closure after the architecture change
+   * - top-26
+     - dbf_top
+     - beae273, from the ECO on run top-25's routed database
+     - the ECO repairs only after the partitions are aligned, so no beam
+       output keeps a hold buffer; whole sign-off: SIGNOFF PASS; own checks
+       OPEN: beam output budgets pass, skew 0.755 ns at ss, insertion
+       7.491 ns, scan budgets and ``u_beam0``'s coefficient hold budget
+       (0.005 ns) open
+     - +0.036 (sign-off, ss)
+     - 0.000
+     - +0.058
+     - 0 gcells
+     - 0
+     - 319,330
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------
