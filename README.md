@@ -177,9 +177,9 @@ shift simulation, the SRAM pin check and the floorplan check pass on its
 final databases. Run top-26 (commit beae273) repeats it from the ECO on,
 with the repair left until the partitions are aligned; its sign-off reads
 SIGNOFF PASS (30 checks), the same three scripts pass, and the top's own
-checks read OPEN. The design is not signed off as a whole: the items below
-stand in `signoff/pending`, and a release, which leaves nothing open,
-fails on them.
+checks read OPEN. The design is not signed off as a whole: the first two
+items below stand in `signoff/pending`, and a release, which leaves nothing
+open, fails on them.
 
 Open items:
 
