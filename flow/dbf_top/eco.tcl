@@ -45,6 +45,43 @@ if {$eco_round > 1} {
   append stem _round$eco_round
 }
 annotate $::env(FLOW_IN) ${stem}_input
+
+# Note each path exception as the SDC sets it, and take them all off before
+# the SDC is read again
+# The round reads the SDC again after its clock edits (below). OpenSTA adds
+# a read's constraints to those in place, and with the first read's path
+# exceptions still set, the port budgets' search for their reference
+# register walks every register's clock paths under those exceptions' states:
+# the second read took 21 to 24 minutes in each of run top-26's three rounds,
+# against 14 s for the first. On run top-26's ECO database the second read
+# took 15 s once the first read's exceptions were taken off.
+set sdc_exceptions {}
+foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+  rename $command eco_sdc_$command
+  proc $command {args} [format {
+    lappend ::sdc_exceptions [list %s $args]
+    uplevel 1 [linsert $args 0 eco_sdc_%s]
+  } $command $command]
+}
+proc read_constraints_again {sdc} {
+  foreach exception $::sdc_exceptions {
+    lassign $exception command words
+    set keys {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+      set word [lindex $words $i]
+      if {$word in {-setup -hold -rise -fall}} {
+        lappend keys $word
+      } elseif {$word in {-from -through -to}} {
+        lappend keys $word [lindex $words [incr i]]
+      } elseif {$word in {-rise_from -fall_from -rise_through -fall_through -rise_to -fall_to -comment}} {
+        utl::error FLW 194 "$command $word in $sdc: the ECO can't take this exception off before it reads the SDC again"
+      }
+    }
+    unset_path_exceptions {*}$keys
+  }
+  set ::sdc_exceptions {}
+  read_constraints $sdc
+}
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
@@ -1014,7 +1051,7 @@ puts "eco: $aligned clock delay buffers put ahead of the partitions, $retuned pa
 # arrivals when it is read. Run top-21's second round kept the register
 # picked before its edits and timed the ports 0.24 ns tighter than sign-off
 # (-0.001 ns where a fresh session read +0.096 ns).
-read_constraints $::env(FLOW_SDC)
+read_constraints_again $::env(FLOW_SDC)
 
 # Repair setup and hold after the clock edits, which move clock arrivals
 # A stronger clock driver clocks its pins earlier: run top-16's ECO sized 36
