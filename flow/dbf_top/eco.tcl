@@ -858,8 +858,8 @@ proc tune_chain {chain sinks late early} {
   }
   return $best_cost
 }
-proc insert_ahead {inst master name} {
-  set input [$inst findITerm A]
+proc insert_ahead {inst master name {pin A}} {
+  set input [$inst findITerm $pin]
   set net [$input getNet]
   set buffer [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block ${name}_out]
@@ -872,10 +872,10 @@ proc insert_ahead {inst master name} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
-proc remove_ahead {inst buffer} {
+proc remove_ahead {inst buffer {pin A}} {
   set net [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   $input disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
@@ -1046,6 +1046,76 @@ if {[llength $repeats] > 0 || $splits > 0} {
 }
 puts "eco: $aligned clock delay buffers put ahead of the partitions, $retuned pads given other masters"
 
+# Bring each row band's coefficient capture registers to the top's mean
+# dbf_coef_load(k) takes each word from u_coef(k) into capture registers
+# behind its own clock gate, and they drive u_beam(k)'s coefficient inputs,
+# whose hold budget counts from the partition's reference register. In run
+# top-26 the capture registers of rows 0 and 1 stood 0.19 and 0.14 ns before
+# the top's mean at ss (rows 2 and 3 within 0.07 ns after it), and the top's
+# part of u_beam0's coefficient hold budget fell 0.005 ns short at ss (6.185
+# against 6.406 ns on the early side, on sign-off's layout); at ff the top
+# kept 0.004 to 0.011 ns of it in rows 0 to 2. The same paths keep 2.0 to
+# 2.6 ns of the top's setup share at ss. While a gate's registers stand
+# before the top's mean at ss, the gate gets a clock delay buffer ahead of
+# its clock pin, the master that leaves them nearest 0.05 ns after the mean
+# within the flow's clock slew limit, at most three. Like the alignment,
+# this waits for a round whose new clock nets have their wires.
+proc capture_mean {pins} {
+  set times {}
+  foreach name $pins {
+    set time [clock_arrival $name slow]
+    if {$time eq ""} {
+      utl::error FLW 195 "no core_clk arrival at ss at $name"
+    }
+    lappend times $time
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set capture_target 0.05
+set captured 0
+set capture_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_coef_load\d+)\.u_capture_gate\.} [$inst getName] -> load]
+      && [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    dict set capture_gates $load $inst
+  }
+}
+if {[dict size $capture_gates] != 4} {
+  utl::error FLW 196 "found [dict size $capture_gates] coefficient capture clock gates, expected four"
+}
+if {!$deferred} {
+  set top_mean [dict get [sampled_register_mean 8] slow]
+  dict for {load gate} $capture_gates {
+    set sinks [lsearch -all -inline [clock_sinks $gate] */CLK]
+    set offset [expr {[capture_mean $sinks] - $top_mean}]
+    set start $offset
+    set added {}
+    while {$offset < 0 && [llength $added] < 3} {
+      set best ""
+      set best_offset $offset
+      foreach candidate $ahead_masters {
+        set buffer [insert_ahead $gate [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate] capture_delay${r}_[expr {$captured + 1}] CLK]
+        set trial [expr {[capture_mean $sinks] - $top_mean}]
+        set slew [output_slew $buffer]
+        remove_ahead $gate $buffer CLK
+        if {abs($trial - $capture_target) < abs($best_offset - $capture_target) - 0.001 && $slew <= $clock_slew_limit} {
+          set best $candidate
+          set best_offset $trial
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      insert_ahead $gate [[ord::get_db] findMaster sky130_fd_sc_hd__$best] capture_delay${r}_[incr captured] CLK
+      lappend added $best
+      set offset $best_offset
+    }
+    puts [format "eco: %s: %d capture registers %+.3f ns from the top's mean %.3f ns at ss, %+.3f ns after %s" \
+      $load [llength $sinks] $start $top_mean $offset [expr {[llength $added] ? [join $added ", "] : "no change"}]]
+  }
+}
+puts "eco: $captured clock delay buffers put ahead of the capture clock gates"
+
 # Read the SDC again after the clock edits
 # The SDC picks the port budgets' reference register from the clock
 # arrivals when it is read. Run top-21's second round kept the register
@@ -1069,7 +1139,8 @@ read_constraints_again $::env(FLOW_SDC)
 # after the second round aligned the partitions, 1.2 ns each at ss, and took
 # the top's part of the beam outputs' budget 1.10 to 1.15 ns over its share.
 if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0)} {
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
+    || $captured > 0)} {
   repair_timing -setup -setup_margin 0.05
 }
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
@@ -1077,7 +1148,8 @@ if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $
 # over both levels read -0.022 ns at a scan input of u_power_acc, 0.066 ns
 # below the stage on the same path.
 if {!$deferred && ([dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
-    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0)} {
+    || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
+    || $captured > 0)} {
   repair_timing -hold -hold_margin 0.1
 }
 
@@ -1295,6 +1367,15 @@ set gaps [partition_gaps]
 report_gaps $gaps "after the round"
 dict for {name corners} $gaps {
   if {abs([lindex [dict get $corners slow] 0] - $align_target) > $align_window} {
+    incr mismatched
+  }
+}
+set top_mean [dict get [sampled_register_mean 8] slow]
+dict for {load gate} $capture_gates {
+  set sinks [lsearch -all -inline [clock_sinks $gate] */CLK]
+  set offset [expr {[capture_mean $sinks] - $top_mean}]
+  puts [format "eco: %s after the round: capture registers %+.3f ns from the top's mean %.3f ns at ss" $load $offset $top_mean]
+  if {$offset < 0} {
     incr mismatched
   }
 }
