@@ -7,9 +7,11 @@ the hardened partition ``dbf_beam`` form the beams. Wherever a limit of the
 specification covers a path, the clock or the supply across both levels, it
 is shared out between them, and each level is signed off against its own
 share. The partition's figures below come from run beam-route-3, whose
-recorded sign-off reads SIGNOFF PASS. The top of the present architecture has
-been routed in run top-16, which is not signed off (Closure after the architecture change), and
-its column gives that run's figures.
+recorded sign-off reads SIGNOFF PASS. The top's column gives the figures
+of run top-27, the latest routed top, whose sign-off reads SIGNOFF PASS and
+whose own checks stand OPEN on the rows of ``signoff/pending`` (Closure
+after the architecture change), and names an earlier run where it keeps
+one.
 
 Top-level ports
 ---------------
@@ -36,20 +38,20 @@ period gives the shift column.
    * - ``elem_valid``, ``elem_first``, ``elem_data`` in, ``elem_ready`` out
      - 4.5 ns
      - 7.26 ns, 35.14 ns
-     - setup and hold pass at every corner in sign-off (run top-16)
+     - setup and hold pass at every corner in sign-off (run top-27)
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data`` in, ``cmd_ready``,
        ``rsp_valid``, ``rsp_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-16)
+     - setup and hold pass at every corner in sign-off (run top-27)
    * - ``beam_valid``, ``beam_data`` out
      - 6.1 ns
      - 5.66 ns, 33.54 ns
-     - setup and hold pass at every corner in sign-off (run top-16)
+     - setup and hold pass at every corner in sign-off (run top-27)
    * - ``scan_in``, ``scan_out``
      - 4.848 ns in func, 16 ns in shift
      - 6.912 ns, 23.64 ns
-     - setup and hold pass at every corner in sign-off (run top-16)
+     - setup and hold pass at every corner in sign-off (run top-27)
 
 The budgets count from the mean clock arrival at the top's own registers.
 Once the clock tree is built, the SDC takes as reference pin the register
@@ -102,26 +104,29 @@ in both modes.
      - 7.76 ns, 35.64 ns
      - within the worst of all paths, +1.128 ns setup at ss, +0.082 ns
        hold at ff
-     - pass in every copy at ss and ff (run top-16)
+     - pass in every copy at ss and ff (run top-27)
    * - ``coef_valid``, ``coef_index``, ``coef_data``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - within the worst of all paths
-     - fail (run top-26): the top's share 0.005 ns short in hold at ss in
-       ``u_beam0``, whose capture registers in ``dbf_coef_load(0)`` are
-       clocked about 0.22 ns before the partition's reference register;
-       every other copy and side passes at ss and ff
+     - pass in every copy at ss and ff (run top-27): the top's share
+       0.094 to 0.595 ns to spare in hold at ss and 0.009 to 0.159 ns at
+       ff, since the ECO brings the capture registers of
+       ``dbf_coef_load(k)`` to the top's mean clock arrival; run top-26
+       failed by 0.005 ns at ss in ``u_beam0``, whose capture registers
+       were clocked about 0.22 ns before the partition's reference
+       register
    * - ``rst_n``
      - 4.0 ns
      - 7.76 ns, 35.64 ns
      - recovery +4.387 ns at ss, removal +0.224 ns at ff
-     - pass in every copy at ss and ff (run top-16)
+     - pass in every copy at ss and ff (run top-27)
    * - ``beam_valid``, ``beam_data``
      - 6.5 ns
      - 5.26 ns, 33.14 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
-     - pass in every copy at ss and ff (run top-26): the top's share
-       0.092 to 0.130 ns to spare in setup at ss and 0.066 to 0.081 ns in
+     - pass in every copy at ss and ff (run top-27): the top's share
+       0.093 to 0.131 ns to spare in setup at ss and 0.066 to 0.081 ns in
        hold at ff; run top-25 failed by 1.10 to 1.15 ns at ss, behind hold
        buffers that its ECO put in before aligning the partitions
 
@@ -154,7 +159,8 @@ pins. Their budget in the partition is the same 0.4 of the period as the
 top's own pin budget, so it leaves the top nothing for its wires and buffers
 between the pin and the partition (about 2.4 ns at ss), and the top's part of
 these groups fails by design in ``func`` mode. Flat, these paths keep
-0.448 ns of slack at ss or more (run top-16, ``u_beam3``'s scan outputs). The fix is a larger scan budget in the partition's
++0.064 ns of slack at ss or more (run top-27, ``scan_out[20]`` from
+``u_beam3``). The fix is a larger scan budget in the partition's
 constraints, which needs a new partition run. Trial runs beam-route-4 and
 beam-route-5 took it to 0.4 of the period plus 3.0 ns; the partition's
 placement moved, and neither routed (Closure after the architecture change, Partition scan
@@ -198,22 +204,27 @@ registers and SRAMs.
    * - PLL output to every flop and SRAM clock pin, ss
      - 6.0 ns
      -
-     - fail: 7.741 ns (run top-16, own clock tree check)
+     - fail: 7.491 ns (run top-27, own clock tree check; run top-16:
+       7.741 ns)
    * - skew over both levels, every corner
      - 0.7 ns
      - 0.50 ns within the partition at ss
-     - fail: 2.291 ns at ss, 1.257 ns at tt, 0.765 ns at ff (run top-16)
+     - fail at ss: 0.755 ns; 0.514 ns at tt and 0.356 ns at ff pass (run
+       top-27, own clock tree check; run top-16: 2.291, 1.257 and
+       0.765 ns)
    * - port registers from their level's mean
      - top 0.5 ns (the larger of 3% of the period and 500 ps, with
        macros), partition 0.3 ns (2% and 300 ps, without), 1.2 and 0.8 ns
        in shift
      - 0.189 ns at ss
-     - fail at ss: 0.783 ns (``u_cmd_port.link_valid``, one register of
-       220), in sign-off of run top-16; pass at tt and ff
+     - pass at every corner in sign-off of run top-27 (0.396 ns, the
+       sign-off's figure); run top-16 failed at ss with 0.783 ns
+       (``u_cmd_port.link_valid``, one register of 220)
    * - ``core_clk_out`` from the mean of the port registers, every corner
      - 0.7 ns
      -
-     - -0.198 ns at ss, -0.311 ns at tt, -0.223 ns at ff (run top-16)
+     - -0.415 ns at ss, -0.447 ns at tt, -0.317 ns at ff (run top-27;
+       run top-16: -0.198, -0.311 and -0.223 ns)
 
 The partition's miss of its 2.0 ns share is open, and the top's tree allows
 for the measured figure. With estimated wires, the clock tree stage of runs
@@ -249,7 +260,7 @@ millivolt figures are at the nominal 1.8 V.
    * - top, ``vccd1`` and ``vssd1``
      - 2.0% (36 mV)
      -
-     - 0.11% (1.99 mV) and 0.10% (1.87 mV), run top-16
+     - 0.11% (1.99 mV) and 0.10% (1.87 mV), run top-27
    * - both levels, per core rail
      - 3% (54 mV)
      -
@@ -257,4 +268,4 @@ millivolt figures are at the nominal 1.8 V.
    * - PLL, ``vdda_pll`` and ``vssa_pll``
      - 2% (36 mV) at 3 mA
      -
-     - 0.0077% at 3 mA (run top-16, own PLL check)
+     - 0.0077% at 3 mA (run top-27, own PLL check)

@@ -481,6 +481,22 @@ partition's timing model are estimates.
      - 0
      - 319,330
      - Closure after the architecture change
+   * - top-27
+     - dbf_top
+     - 01cb765, from the ECO on run top-25's routed database
+     - the ECO takes the first SDC read's exceptions off before its second
+       read (41 minutes for three rounds, 100 before) and brings the row
+       bands' coefficient capture registers to the top's mean; whole
+       sign-off: SIGNOFF PASS; own checks OPEN: every partition port
+       budget but the scan pins passes, skew 0.755 ns at ss, insertion
+       7.491 ns
+     - +0.039 (sign-off, ss)
+     - 0.000
+     - +0.057
+     - 0 gcells
+     - 0
+     - 319,350
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

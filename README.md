@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-26: the PLL in the southwest corner, the alignment
+The routed top of run top-27: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -91,14 +91,20 @@ partitions are aligned, which took the first round's hold buffers off the
 beam outputs: their budget now holds in all four partitions, sign-off
 reads SIGNOFF PASS (30 checks), and the verdict of the top's own checks is
 OPEN, with insertion and skew at ss, the partitions' scan budget and one
-coefficient-input hold budget (0.005 ns) listed in `signoff/pending`.
+coefficient-input hold budget (0.005 ns) listed in `signoff/pending`. Run
+top-27 (commit 01cb765, from the ECO on the same routed database) brings
+the row bands' coefficient capture registers to the top's mean clock
+arrival, which closes that hold budget in all four partitions, and its ECO
+takes 41 minutes instead of 100; sign-off reads SIGNOFF PASS (30 checks),
+and the top's own checks stay OPEN on insertion, skew at ss and the
+partitions' scan budget.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-26 is the latest routed top; where its
+view, so they are estimates. Run top-27 is the latest routed top; where its
 figure differs from release 1.0's, the release's (run top-17's) follows.
 
 | target | limit | measured | run |
@@ -115,22 +121,22 @@ figure differs from release 1.0's, the release's (run top-17's) follows.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-26, top-22; release 1.0 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.036 ns at ss, hold +0.058 ns (run top-25: +0.012 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-26; release 1.0 |
-| top slew and capacitance | no violation | none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-26; release 1.0 |
-| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-26; release 1.0 |
-| LVS of the whole top | pass | pass | top-26; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
+| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-27; release 1.0 |
+| top slew and capacitance | no violation | none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-27; release 1.0 |
+| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-27; release 1.0 |
+| LVS of the whole top | pass | pass | top-27; release 1.0 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 7.491 ns at ss (run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-26, own checks; release 1.0 |
-| clock skew over both levels | 0.7 ns | 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-26, own checks; release 1.0 |
-| port skew | 0.5 ns at ss | pass at every corner (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-26; release 1.0 |
-| `core_clk_out` against the port registers | 0.7 ns | -0.415 ns at ss, -0.447 ns at tt, -0.317 ns at ff (run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-26, own checks; release 1.0 |
-| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-26; release 1.0 |
-| flat setup and hold over both levels | not negative | +0.063 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.048 ns in shift mode; every net annotated (run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-26, own checks; release 1.0 |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget, listed in `signoff/pending`) and the coefficient inputs' hold of `u_beam0` at ss (0.005 ns, listed); the beam outputs now hold in all four partitions, the top's margin +0.092 to +0.130 ns at ss (run top-25: 1.100 to 1.151 ns short; run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-26, own checks; release 1.0 |
-| static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-17 |
-| PLL supply drop at 3 mA | 2% | 0.0077% | top-17, own checks |
-| hold buffers | under 8% of cell area | 3.02% of the top (965 buffers; run top-25: 3.28%; release 1.0: 3.03%) | top-26, own checks; release 1.0 |
+| clock insertion over both levels | 6.0 ns | 7.491 ns at ss (run top-26: 7.491 ns; run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-27, own checks; release 1.0 |
+| clock skew over both levels | 0.7 ns | 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-27, own checks; release 1.0 |
+| port skew | 0.5 ns at ss | pass at every corner, 0.396 ns (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-27; release 1.0 |
+| `core_clk_out` against the port registers | 0.7 ns | -0.415 ns at ss, -0.447 ns at tt, -0.317 ns at ff (run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-27, own checks; release 1.0 |
+| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-27; release 1.0 |
+| flat setup and hold over both levels | not negative | +0.064 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.047 ns in shift mode; every net annotated (run top-26: +0.063 ns, +0.082 and +0.048 ns; run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-27, own checks; release 1.0 |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget, listed in `signoff/pending`); the coefficient inputs' hold now holds in all four partitions, the top's margin +0.094 to +0.595 ns at ss and +0.009 to +0.159 ns at ff (run top-26: 0.005 ns short in `u_beam0` at ss), and the beam outputs' budget with the top's margin +0.093 to +0.131 ns at ss (run top-25: 1.100 to 1.151 ns short; run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-27, own checks; release 1.0 |
+| static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-27 |
+| PLL supply drop at 3 mA | 2% | 0.0077% | top-27, own checks |
+| hold buffers | under 8% of cell area | 3.03% of the top (966 buffers; run top-26: 3.02%; run top-25: 3.28%; release 1.0: 3.03%) | top-27, own checks; release 1.0 |
 
 ## Outline
 
@@ -177,13 +183,18 @@ shift simulation, the SRAM pin check and the floorplan check pass on its
 final databases. Run top-26 (commit beae273) repeats it from the ECO on,
 with the repair left until the partitions are aligned; its sign-off reads
 SIGNOFF PASS (30 checks), the same three scripts pass, and the top's own
-checks read OPEN. The design is not signed off as a whole: the first two
-items below stand in `signoff/pending`, and a release, which leaves nothing
-open, fails on them.
+checks read OPEN. Run top-27 (commit 01cb765) repeats it from the ECO on,
+with the first SDC read's path exceptions taken off before the second read
+and each row band's coefficient capture registers brought to the top's mean
+clock arrival; its sign-off reads SIGNOFF PASS (30 checks), the same three
+scripts pass, and the top's own checks read OPEN (Closure after the
+architecture change, Top run 27). The design is not signed off as a whole:
+the first two items below stand in `signoff/pending`, and a release, which
+leaves nothing open, fails on them.
 
 Open items:
 
-- Over both levels, routed (run top-26): insertion 7.491 ns at ss against
+- Over both levels, routed (run top-27): insertion 7.491 ns at ss against
   6.0 ns, and skew 0.755 ns at ss against 0.7 ns (0.514 ns at tt and 0.356
   ns at ff pass). The ECO aligned the partitions' flops with the top's mean
   (within 0.03 ns at ss; 0.69 to 0.73 ns early as routed), so the skew is
@@ -193,24 +204,28 @@ Open items:
   5.15 to 5.62 ns before routing, but its tap wires grew by 0.7 to 1.3 ns
   routed; the next attempt needs tap buffers where their loads are
   (Closure after the architecture change, Trial run top-23 and Top run 25).
-- Partition port budgets in place (run top-26): the coefficient inputs'
-  hold of `u_beam0` at ss (the top's part 0.005 ns over, since the capture
-  registers of `u_coef_load0` are clocked about 0.22 ns before the
-  partition's reference register), and the scan pins, whose budget leaves
-  the top nothing for its wires (Budgets). Both stand in `signoff/pending`;
-  flat timing of those paths passes. The beam outputs' budget, 1.100 to
-  1.151 ns short in run top-25 behind hold buffers that the ECO's first
-  round put in before the alignment, now holds (Closure after the
-  architecture change, Top run 26).
-- Sign-off setup at ss is +0.036 ns on run top-26, against +0.096 ns on run
+- Partition port budgets in place (run top-27): the scan pins, whose
+  budget leaves the top nothing for its wires (Budgets), stand in
+  `signoff/pending`; flat timing of those paths passes. Every other group
+  holds in all four partitions. The coefficient inputs' hold of `u_beam0`
+  at ss, 0.005 ns over in run top-26 since the capture registers of
+  `u_coef_load0` were clocked about 0.22 ns before the partition's
+  reference register, now keeps 0.094 ns; at ff the top keeps only
+  0.009 ns of that share in `u_beam2`, whose capture registers the ECO
+  leaves alone, since it judges them at ss (Closure after the
+  architecture change, Top run 27).
+- Sign-off setup at ss is +0.039 ns on run top-27, against +0.096 ns on run
   top-21, at the output `scan_out[20]` from `u_beam3/scan_out[3]`: the
   aligned partition's clock comes about 0.7 ns later and takes that
   port's margin.
-- The ECO's three rounds take 100 minutes, against 20 in run top-21: each
-  round reads the SDC again after its clock edits, and that read takes 21
-  to 24 minutes, against under one at the round's start. Why was not
-  looked at. The alignment's target of 0.025 ns early at ss was not
-  reached, since the pad masters offered no step toward it.
+- The ECO's three rounds take 41 minutes in run top-27, against 100 in
+  run top-26, since the path exceptions of the SDC's first read now come
+  off before its second. It still reads clock arrivals with the flow
+  mode's exceptions set, which made one sampled mean of the top's
+  registers take 47.7 s against 3.6 s without them, with the same result
+  (a probe on run top-26's ECO database). The alignment's target of
+  0.025 ns early at ss was not reached, since the pad masters offered no
+  step toward it.
 - The partition's timing views count vias as shorts, where sign-off's,
   the ECO's and now the final stage's extraction give them the kit's
   resistances. Views with the resistances moved the partition's arcs by
@@ -236,6 +251,9 @@ Open items:
   loops that time every register once a round: each register's timing
   paths carry tags that name every pin of the flow mode's scan-data
   exception, and reading one register's clock arrival takes about 45 ms.
+  Reading the arrivals with the exceptions off would cut that about
+  thirteenfold, as the probe above shows; it was not changed, since a
+  change there reruns the top from the clock tree stage on.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (Mutants record).
 - The bench applies the power-up reset twice: in two-state simulation a reset
