@@ -1,6 +1,7 @@
 # dbf_top clock tree
 
 source flow/common/corners.tcl
+source flow/dbf_top/clock_arrivals.tcl
 read_corner_libraries {slow fast}
 read_db $::env(FLOW_IN)
 read_constraints $::env(FLOW_SDC)
@@ -183,10 +184,12 @@ detailed_placement
 cts_elapsed "clock wire repeaters"
 
 # Time the tree as built
+# The balancing below reads clock arrivals alone, so the path exceptions
+# through pins come off (clock_arrivals.tcl) until the SDC is read again
+# for the repair.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-source flow/dbf_top/clock_arrivals.tcl
+exceptions_off
 
 # Pad a clock branch, one buffer at a time ahead of its loads, until the
 # measured pin reaches the target at the slow corner
@@ -806,14 +809,8 @@ if {$violations > 0} {
 }
 cts_elapsed "legalization"
 
-# Time the built tree
-# Read the SDC again, so that the port budgets count from the mean clock
-# arrival at the registers of the built tree.
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+# Report the arrivals of the built tree at both corners
 estimate_parasitics -placement
-
-# Report the arrivals at both corners
 utl::teeFileBegin $::env(FLOW_REPORTS)/cts.txt
 foreach corner {slow fast} {
   lassign [register_arrivals $corner] early middle late count
@@ -828,9 +825,23 @@ foreach corner {slow fast} {
   }
   puts [format "cts: %s corner, %-28s %.3f ns" $corner core_clk_out [clock_arrival $port_output $corner]]
 }
+utl::teeFileEnd
+cts_elapsed "arrival report"
+
+# Time the built tree
+# Read the SDC again, which sets its path exceptions anew, so that the port
+# budgets count from the mean clock arrival at the registers of the built
+# tree. The latency report reads the tree under the SDC as read: with every
+# exception off, it gave 23.511 ns at ss to a schedule register that reads
+# 7.507 ns with them set.
+set ::clock_tree_built 1
+read_constraints_again $::env(FLOW_SDC)
+estimate_parasitics -placement
+utl::teeFileAppendBegin $::env(FLOW_REPORTS)/cts.txt
 report_clock_latency -scenes slow -digits 3
 report_clock_latency -scenes fast -digits 3
 utl::teeFileEnd
+cts_elapsed "timing of the built tree"
 
 # Repair setup, then hold with margin at the fast corner
 # Routing and extraction move the fast corner's hold slack by up to a tenth

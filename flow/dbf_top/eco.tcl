@@ -46,42 +46,7 @@ if {$eco_round > 1} {
 }
 annotate $::env(FLOW_IN) ${stem}_input
 
-# Note each path exception as the SDC sets it, and take them all off before
-# the SDC is read again
-# The round reads the SDC again after its clock edits (below). OpenSTA adds
-# a read's constraints to those in place, and with the first read's path
-# exceptions still set, the port budgets' search for their reference
-# register walks every register's clock paths under those exceptions' states:
-# the second read took 21 to 24 minutes in each of run top-26's three rounds,
-# against 14 s for the first. On run top-26's ECO database the second read
-# took 15 s once the first read's exceptions were taken off.
-set sdc_exceptions {}
-foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
-  rename $command eco_sdc_$command
-  proc $command {args} [format {
-    lappend ::sdc_exceptions [list %s $args]
-    uplevel 1 [linsert $args 0 eco_sdc_%s]
-  } $command $command]
-}
-proc read_constraints_again {sdc} {
-  foreach exception $::sdc_exceptions {
-    lassign $exception command words
-    set keys {}
-    for {set i 0} {$i < [llength $words]} {incr i} {
-      set word [lindex $words $i]
-      if {$word in {-setup -hold -rise -fall}} {
-        lappend keys $word
-      } elseif {$word in {-from -through -to}} {
-        lappend keys $word [lindex $words [incr i]]
-      } elseif {$word in {-rise_from -fall_from -rise_through -fall_through -rise_to -fall_to -comment}} {
-        utl::error FLW 194 "$command $word in $sdc: the ECO can't take this exception off before it reads the SDC again"
-      }
-    }
-    unset_path_exceptions {*}$keys
-  }
-  set ::sdc_exceptions {}
-  read_constraints $sdc
-}
+source flow/dbf_top/clock_arrivals.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
@@ -284,11 +249,14 @@ proc measure {label} {
 }
 set found [measure "routed database, extracted"]
 
+# Read clock arrivals with the path exceptions through pins off
+# (clock_arrivals.tcl), until the SDC is read again after the clock edits
+exceptions_off
+
 # Each partition's flops against the top's mean
 # A partition's flops stand at its clk pin's arrival plus its insertion by
 # its timing view; the gap is the top's mean less that, at each corner, so a
 # positive gap is an early partition (see the alignment below).
-source flow/dbf_top/clock_arrivals.tcl
 proc partition_gaps {} {
   set means [sampled_register_mean 8]
   set gaps {}
@@ -1351,6 +1319,7 @@ write_db $::env(FLOW_OUT)
 # Judge the result on its own extraction
 annotate $::env(FLOW_OUT) ${stem}_output
 set result [measure "after the ECO's round $eco_round, extracted"]
+exceptions_off
 
 # Run another round on this round's database, at most three in all
 set mismatched 0
