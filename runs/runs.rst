@@ -497,6 +497,33 @@ partition's timing model are estimates.
      - 0
      - 319,350
      - Closure after the architecture change
+   * - top-28, first run
+     - dbf_top
+     - c56be5e's change with every exception off for the arrival reads,
+       from the clock tree stage on run top-25's placement
+     - stopped in the ECO's third round: arrivals read by property came
+       up to 23.7 ns late without the false path from ``test_mode``, and
+       round 2 put in 381 hold buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure after the architecture change
+   * - top-28
+     - dbf_top
+     - c56be5e, from the clock tree stage on run top-25's placement
+     - the clock tree stage (4.5 minutes, 75 before) and the ECO (30
+       minutes) write run top-27's databases bit for bit; run top-27's
+       sign-off and own checks stand
+     - +0.039 (sign-off, ss)
+     - 0.000
+     - +0.057
+     - 0 gcells
+     - 0
+     - 319,350
+     - Closure after the architecture change
 
 Top placement by mode
 ---------------------

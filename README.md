@@ -97,14 +97,18 @@ the row bands' coefficient capture registers to the top's mean clock
 arrival, which closes that hold budget in all four partitions, and its ECO
 takes 41 minutes instead of 100; sign-off reads SIGNOFF PASS (30 checks),
 and the top's own checks stay OPEN on insertion, skew at ss and the
-partitions' scan budget.
+partitions' scan budget. Run top-28 (commit c56be5e) reads clock arrivals
+without the scan-data exception in the clock tree and ECO stages, which now
+take 4.5 and 30 minutes (75 and 41 before), and wrote run top-27's
+databases bit for bit.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-27 is the latest routed top; where its
+view, so they are estimates. Run top-27 is the latest routed top (run top-28
+repeated its databases bit for bit); where its
 figure differs from release 1.0's, the release's (run top-17's) follows.
 
 | target | limit | measured | run |
@@ -188,7 +192,11 @@ with the first SDC read's path exceptions taken off before the second read
 and each row band's coefficient capture registers brought to the top's mean
 clock arrival; its sign-off reads SIGNOFF PASS (30 checks), the same three
 scripts pass, and the top's own checks read OPEN (Closure after the
-architecture change, Top run 27). The design is not signed off as a whole:
+architecture change, Top run 27). Run top-28 (commit c56be5e) ran the flow
+again from the clock tree stage, with clock arrivals read without the
+scan-data exception, and wrote run top-27's databases bit for bit
+(Closure after the architecture change, Run top-28). The design is not
+signed off as a whole:
 the first two items below stand in `signoff/pending`, and a release, which
 leaves nothing open, fails on them.
 
@@ -218,14 +226,8 @@ Open items:
   top-21, at the output `scan_out[20]` from `u_beam3/scan_out[3]`: the
   aligned partition's clock comes about 0.7 ns later and takes that
   port's margin.
-- The ECO's three rounds take 41 minutes in run top-27, against 100 in
-  run top-26, since the path exceptions of the SDC's first read now come
-  off before its second. It still reads clock arrivals with the flow
-  mode's exceptions set, which made one sampled mean of the top's
-  registers take 47.7 s against 3.6 s without them, with the same result
-  (a probe on run top-26's ECO database). The alignment's target of
-  0.025 ns early at ss was not reached, since the pad masters offered no
-  step toward it.
+- The alignment's target of 0.025 ns early at ss was not reached, since
+  the pad masters offered no step toward it.
 - The partition's timing views count vias as shorts, where sign-off's,
   the ECO's and now the final stage's extraction give them the kit's
   resistances. Views with the resistances moved the partition's arcs by
@@ -240,20 +242,20 @@ Open items:
   of the period plus 3.0 ns) moved the partition's placement, and its route
   stage stopped in the antenna repair (GRT-0232) and, with the repair
   allowed to leave congestion, stood at 559 detailed-routing violations
-  (trial runs beam-route-4 and beam-route-5).
+  (trial runs beam-route-4 and beam-route-5). The top's part is 1.9 to
+  4.5 ns at ss (run top-27), more than those 3.0 ns. The scan pins carry
+  data only in shift mode, on `test_clk` (Interface, `scan_en`), while
+  both levels' SDCs and sign-off configurations also time them in func
+  mode at 40% of the core clock's period (Budgets); taking that func-mode
+  budget out at both levels, with a proof that a register ignores its scan
+  input while `scan_en` is low, is the next attempt, and needs a run of
+  both levels.
 - Whether the sign-off command with `--release` counts the project's own
   rows in `signoff/pending` as open items was not tried.
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
   against its 2.0 ns share of the 6.0 ns cap (Closure after the
   architecture change).
 - Release 1.0 is made but not signed off at the top (Release 1.0).
-- The clock tree stage of the top takes 55 to 75 minutes, most of it in
-  loops that time every register once a round: each register's timing
-  paths carry tags that name every pin of the flow mode's scan-data
-  exception, and reading one register's clock arrival takes about 45 ms.
-  Reading the arrivals with the exceptions off would cut that about
-  thirteenfold, as the probe above shows; it was not changed, since a
-  change there reruns the top from the clock tree stage on.
 - The reference clock mux's select survives the mutant check at the top,
   and only the scan shift simulation catches it (Mutants record).
 - The bench applies the power-up reset twice: in two-state simulation a reset
