@@ -225,7 +225,8 @@ Open items:
 - Sign-off setup at ss is +0.039 ns on run top-27, against +0.096 ns on run
   top-21, at the output `scan_out[20]` from `u_beam3/scan_out[3]`: the
   aligned partition's clock comes about 0.7 ns later and takes that
-  port's margin.
+  port's margin. That path, too, carries data in shift mode only and is
+  timed in func mode by the func-mode scan budget named below.
 - The alignment's target of 0.025 ns early at ss was not reached, since
   the pad masters offered no step toward it.
 - The partition's timing views count vias as shorts, where sign-off's,
