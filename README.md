@@ -247,10 +247,12 @@ Open items:
   4.5 ns at ss (run top-27), more than those 3.0 ns. The scan pins carry
   data only in shift mode, on `test_clk` (Interface, `scan_en`), while
   both levels' SDCs and sign-off configurations also time them in func
-  mode at 40% of the core clock's period (Budgets); taking that func-mode
+  mode at 40% of the core clock's period (Budgets). Taking that func-mode
   budget out at both levels, with a proof that a register ignores its scan
-  input while `scan_en` is low, is the next attempt, and needs a run of
-  both levels.
+  input while `scan_en` is low, is the next attempt to try; it needs a run
+  of both levels, and whether sign-off's port checks (every clocked port
+  keeps its hold check) accept a port timed in one mode only was not
+  looked at.
 - Whether the sign-off command with `--release` counts the project's own
   rows in `signoff/pending` as open items was not tried.
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
