@@ -15,9 +15,8 @@ SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
 
-![dbf_beam after routing](doc/images/dbf_beam_route.png)
-
-The routed partition of run beam-route-3, its cells coloured by unit.
+The routed partition of run beam-route-3, its cells coloured by unit, is
+in [doc/images/dbf_beam_route.png](doc/images/dbf_beam_route.png).
 
 ## Documents
 
