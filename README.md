@@ -283,7 +283,7 @@ the floorplan and scan check and its self-test at both levels, the
 partition's scan shift simulation, the top's placement, the SRAM pin check
 on the placed top with its planted fault, and `signoff run --early` at both
 levels, and the self-test of the own checks' verdict. It took 23 minutes at
-eight threads, with an empty HOME, on a clean clone of commit dba4649 (19
+eight threads, with an empty HOME, on a clean clone of commit 96723f8 (19
 passed, 0 failed).
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
