@@ -248,10 +248,13 @@ Open items:
   both levels' SDCs and sign-off configurations also time them in func
   mode at 40% of the core clock's period (Budgets). Taking that func-mode
   budget out at both levels, with a proof that a register ignores its scan
-  input while `scan_en` is low, is the next attempt to try; it needs a run
-  of both levels, and whether sign-off's port checks (every clocked port
-  keeps its hold check) accept a port timed in one mode only was not
-  looked at.
+  input while `scan_en` is low, is the next attempt to try, and needs a run
+  of both levels. Sign-off's timing checks accept it at the partition: with
+  false paths from `scan_in` and to `scan_out` in func mode on run
+  beam-route-3's layout (a trial SDC, not committed), `signoff run
+  signoff/dbf_beam.toml --only sdc,constrained,exceptions,slack,clocks`
+  passed all five (Closure after the architecture change, Scan pins in
+  func mode: a sign-off trial).
 - Whether the sign-off command with `--release` counts the project's own
   rows in `signoff/pending` as open items was not tried.
 - The partition's latest flop is clocked 2.29 ns after its pin at ss,
