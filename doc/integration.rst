@@ -162,7 +162,8 @@ only then releases its core. You see the core come out of reset when
 
 ``core_rst_n`` alone resets the core and leaves the PLL locked. Hold it low
 for at least three core cycles. ``elem_ready`` rises within four core cycles
-after its release. During either reset ``elem_ready``, ``cmd_ready``,
+after its release, and ``cmd_ready`` rises in the same cycle as
+``elem_ready``. During either reset ``elem_ready``, ``cmd_ready``,
 ``beam_valid`` and ``rsp_valid`` are low without a clock, and any command
 word in flight inside the block is discarded.
 

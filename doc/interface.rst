@@ -364,15 +364,19 @@ packet order.
      - a value that the register refuses
    * - 6
      - ``IN_USE``
-     - a coefficient write to the set that the beam uses in the current slot
+     - a coefficient write to the set that ``SCHED[k]`` of the running slot
+       ``k`` names for the beam, enabled or not
 
 Every status but ``OK`` adds one to ``CMD_ERRORS``. For ``RESYNC`` the
 other fields of the status word are 0. An unknown opcode, or a packet whose
 ``cmd_last`` comes late, is dropped up to and including the next ``cmd_last``
 before the status word is sent. The data words of a ``WRITE`` take effect one
 by one as they arrive, so a packet that ends early keeps the words that came
-before its ``cmd_last``. A refused data word of a ``WRITE`` has no effect, the
-other words do, and the status is that of the first refused word.
+before its ``cmd_last``. A ``WRITE`` whose ``cmd_last`` comes early does not
+write the word that carries it. A refused data word has no effect, and the
+other words do. The status is that of the first faulty word, and a word that
+should carry ``cmd_last`` and does not answers ``LENGTH``. ``ADDRESS + i``
+wraps at 16 bits.
 
 Command flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -384,10 +388,11 @@ lost while ``cmd_ready`` is low, and you hold your word until it moves. With
 the parser free, ``cmd_ready`` stays high and the stream moves one word a
 cycle. A word reaches the parser three cycles after it moved at the pins.
 
-The parser stalls for one cycle after a ``READ`` header, and for up to 36
-cycles of every slot while a coefficient data word would meet a load. When
-the parser stalls with ``cmd_valid`` held high, the pins still take four
-words and ``cmd_ready`` falls in the fourth cycle after the stall began. It
+The parser stalls for one cycle after a ``READ`` header that has ``LENGTH``
+0 and ``cmd_last``, and for up to 36 cycles of every slot while a
+coefficient data word would meet a load. When the parser stalls with
+``cmd_valid`` held high, the pins still take four words and ``cmd_ready``
+falls in the fourth cycle after the stall began. It
 rises again in the seventh cycle after the parser takes words again, so it is
 low three cycles longer than the stall, 39 cycles at most for a load. The
 next word reaches the parser three cycles after the buffered ones.
@@ -399,6 +404,10 @@ next word reaches the parser three cycles after the buffered ones.
      - cycles
    * - pins to parser, no stall
      - 3
+   * - pins to a data word passed on to the registers, idle stream. The
+       parser passes a word on in the cycle after it takes it, two cycles
+       before the status word of a packet that ends with it.
+     - 4
    * - last word of a packet to its status word, idle stream
      - 6
    * - words taken after the parser stalls
@@ -496,21 +505,34 @@ and ignore writes. Every register takes its reset value at a core reset.
 a refused write leaves the register as it was. ``POWER_WINDOW`` refuses 0.
 ``COEF`` words can't be read back, and a ``READ`` there answers ``ADDRESS``.
 
+A write that the parser passes on in cycle ``v`` is in its register from
+``v + 1``. ``SCHED_RUN`` 1, ``SLOT_CFG`` and ``POWER_WINDOW`` apply to every
+beat accepted at the west pins from cycle ``v``, and ``SCHED[k]`` to a slot
+that starts with a beat accepted from ``v - 1``. A ``READ`` samples its
+register in the cycle after the parser takes its header.
+
 ``PLL_LOCK`` is the qualified lock of the reference controller and falls
 with ``lock``. ``LOCK_LOST`` is kept in the reference domain and cleared only
 by ``ref_rst_n``, so it reads 0 for two cycles after a core reset and then
 shows the reference domain's flag again. Both reach the core domain through
-a two-flop synchronizer. ``SLOT`` keeps its value after the schedule stops.
+a two-flop synchronizer. ``SCHED_RUNNING`` is 1 from the snapshot at which
+slot 0 begins until ``SCHED_RUN`` is written 0. ``HISTORY_CLEAN`` is 1 once
+``31 + FD_TAPS - 1`` whole snapshots have been written since the last framing
+error or reset. ``SLOT`` keeps its value after the schedule stops.
 
 Writing 1 to ``SCHED_RUN`` while the schedule is stopped starts it at slot 0
 at the next snapshot that starts, which is a slot boundary like any other.
-Writing 0 stops it at once: from the next beat ``slot_enable`` is low for
-every beam, and no load starts. While the schedule runs, the slots 0 to
-``SLOT_COUNT - 1`` repeat in turn. Slot ``k`` begins with ``GUARD_LEN`` guard
-snapshots. At pair 0 of guard snapshot 1 the top starts a load of each beam's
-set from ``SCHED[k]``, slot 0 included, and the load ends 42 cycles into the
-guard. After a reset no beam word is valid until the schedule has been
-started and slot 0's load has ended.
+Writing 0 stops it at once. For a write passed on in cycle ``v``,
+``slot_enable`` is low for every beam on every beat accepted from cycle
+``v - 5``, and no load starts for a guard snapshot accepted from then. While
+the schedule runs, the slots 0 to ``SLOT_COUNT - 1`` repeat in turn.
+``SLOT_LEN`` and ``GUARD_LEN`` count every snapshot that starts with
+``elem_first``, aborted or not. A slot start at which slot + 1 is
+``SLOT_COUNT`` or more goes to slot 0. Slot ``k`` begins with ``GUARD_LEN``
+guard snapshots. At pair 0 of guard snapshot 1 the top starts a load of each
+beam's set from ``SCHED[k]``, slot 0 included, and the load ends 42 cycles
+into the guard. After a reset no beam word is valid until the schedule has
+been started and slot 0's load has ended.
 
 The first snapshot that starts after a core reset opens the first power
 window. A window closes at the first snapshot start at which it holds at
@@ -543,9 +565,13 @@ Where requests meet
    * - coefficient write and a load at one loader in one cycle
      - the schedule never lets this happen. Should it, the load goes first
        and the write is dropped.
-   * - coefficient write to the set that the beam uses in the current slot,
-       while the schedule runs
-     - refused with ``IN_USE``, and the SRAM is unchanged
+   * - coefficient write to the set that ``SCHED[k]`` of the running slot
+       ``k`` names for the beam, enabled or not
+     - refused with ``IN_USE``, and the SRAM is unchanged. A word passed on
+       from ``c + 4``, where pair 0 of the slot's first snapshot is accepted
+       at the west pins in ``c``, is checked against that slot's sets, and
+       one passed on earlier may be checked against those of the slot
+       before.
    * - coefficient write to a set that a later slot uses
      - takes place and takes effect at that slot's load. Software must not
        do this while the schedule runs (see the specification)
@@ -572,7 +598,8 @@ Where requests meet
    * - ``READ`` of ``FRAME_ERRORS`` or ``CMD_ERRORS`` in the cycle that it
        counts
      - returns the value before the count, and a write that clears it in the
-       same cycle wins
+       same cycle wins. A packet's count lands before the next packet's
+       words take effect.
    * - beats or command words during a core reset, or during a reference
        reset
      - not taken, since ``elem_ready`` and ``cmd_ready`` are low. Words
@@ -591,7 +618,8 @@ Where requests meet
      - taken in the first cycle that ``elem_ready`` is high, at most four core
        cycles after ``core_rst_n`` rises. The first snapshot is sample 0.
    * - the first command word after a core reset ends
-     - taken in the first cycle that ``cmd_ready`` is high. The parser drops
+     - taken in the first cycle that ``cmd_ready`` is high. ``cmd_ready``
+       rises in the same cycle as ``elem_ready``. The parser drops
        words up to and including the next ``cmd_last`` and answers
        ``RESYNC``, so send a ``NOP`` packet first.
    * - the first access after a reference reset ends

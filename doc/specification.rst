@@ -129,13 +129,15 @@ allowed. A framing error is any of:
 A beat with ``elem_first`` high always starts a new snapshot, so a doubled or
 early ``elem_first`` aborts the snapshot in progress and the stream is in step
 again at once. The beats of the aborted snapshot that were already accepted
-are written and broadcast, but the rest of it is dropped, and a snapshot that
-starts without ``elem_first`` is dropped whole until the next ``elem_first``.
-Each framing error adds one to ``FRAME_ERRORS``. A run of beats without
-``elem_first`` outside a snapshot counts once, at its first beat, so a gap
-inside a snapshot followed by the rest of its beats counts two errors. The
-sample counter advances by one for every snapshot that starts, aborted or
-not.
+are written and broadcast. Each framing error adds one to ``FRAME_ERRORS``.
+
+Beats without ``elem_first`` outside a snapshot are dropped, gaps included,
+up to the next ``elem_first``, and count one framing error, at the first of
+them. They belong to no snapshot. They are not written or broadcast, are not
+in ``POWER``, and advance neither the sample counter nor the slot. A gap
+inside a snapshot followed by the rest of its beats therefore counts two
+errors. The sample counter advances by one for every snapshot that starts,
+aborted or not.
 
 After a framing error the history is not clean: beam words stay invalid until
 ``31 + FD_TAPS - 1`` complete snapshots have been written after it (see
@@ -405,17 +407,17 @@ first snapshot that can give a valid word is snapshot ``GUARD_LEN``. With the
 shortest guard of 6 snapshots its pair 0 is accepted in ``a + 40`` at the
 earliest and selects its coefficients at the partition in ``a + 49``, six
 cycles after the load has ended. The last active snapshot of the slot before
-selects its last coefficients in ``a - 9`` at the latest, 21 cycles before the
-first register changes. A framing error inside the guard can't shorten it,
-since it leaves the history unclean for 33 whole snapshots. Loads are at
-least one shortest slot (8 snapshots, 64 cycles) apart and keep port 0 for 32
-cycles, so they never overlap.
+selects its last coefficients at the partition in ``a`` at the latest, 12
+cycles before the first register changes. A framing error inside the guard
+can't shorten it, since it leaves the history unclean for 33 whole snapshots.
+Loads are at least one shortest slot (8 snapshots, 64 cycles) apart and keep
+port 0 for 32 cycles, so they never overlap.
 
 Writing 0 to ``SCHED_RUN`` cancels a load that is still in the decision
-pipeline. A load whose request has gone out runs to its end. A request that
-reaches a loader while it still loads, which only a stop and a restart within
-36 cycles can cause, restarts the loader at word 0 of the new set, and the new
-load runs whole.
+pipeline, and its hold of coefficient writes ends at once. A load whose
+request has gone out runs to its end. A request that reaches a loader while
+it still loads, which only a stop and a restart within 36 cycles can cause,
+restarts the loader at word 0 of the new set, and the new load runs whole.
 
 After either reset the schedule is stopped. The coefficient registers have no
 reset and keep what they held, which no valid word uses. Once the schedule is
@@ -447,9 +449,12 @@ lets this happen.
 A coefficient write takes effect at the next load of its set. A set must not
 be written while the running schedule uses it for that beam, since a load
 that meets the rewrite would mix old and new words. Write a spare set and
-then change the schedule entry, which takes one write. The top refuses a
-coefficient write to the set that a beam has loaded for the current slot
-while the schedule runs, and answers it with status ``IN_USE``.
+then change the schedule entry, which takes one write. The top refuses, with
+status ``IN_USE``, a coefficient write to the set that ``SCHED[k]`` of the
+running slot ``k`` names for that beam, enabled or not. A word passed on from
+``c + 4``, where pair 0 of the slot's first snapshot is accepted at the west
+pins in ``c``, is checked against that slot's sets, and one passed on earlier
+may be checked against those of the slot before.
 
 SRAM pins and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -516,16 +521,19 @@ would also lose no word, but it would cut the rate.
 
 A word taken at the pins in cycle ``t`` is in the hold entry in ``t + 1``, in
 the entry register of ``dbf_cmd`` in ``t + 2`` and at the head of the buffer
-in ``t + 3``, where the parser takes it at the earliest. The response leaves
+in ``t + 3``, where the parser takes it at the earliest. The parser passes a
+data word on to the registers in the cycle after it takes it. That is four
+cycles after the word moved at the pins on an idle stream, and two cycles
+before the status word of a packet that ends with it. The response leaves
 the parser from a register and is registered once more in ``dbf_cmd_port``,
 which drives ``rsp_valid`` and ``rsp_data``. The interface specification gives
 the timing at the pins.
 
-The parser stalls for one cycle after a ``READ`` header and while a
-coefficient data word would meet a load. During a stall the buffer fills,
-the credit falls, and the last words in flight wait in the hold and skid
-entries. At most seven words are then between the pins and the parser (five
-in the buffer, two in the entries), and none is lost.
+The parser stalls for one cycle after a ``READ`` header that has ``LENGTH`` 0
+and ``cmd_last``, and while a coefficient data word would meet a load. During
+a stall the buffer fills, the credit falls, and the last words in flight wait
+in the hold and skid entries. At most seven words are then between the pins
+and the parser (five in the buffer, two in the entries), and none is lost.
 
 Clocks
 ------
