@@ -606,10 +606,10 @@ Where requests meet
        already between the pins and the parser are discarded, a packet cut
        by the reset gets no response, and the beams give no valid word.
    * - a core reset during a coefficient write
-     - a write already in the loader's SRAM pin registers completes with its
-       own address and word. A write still in the parser, the registers or
-       the schedule is lost with its packet. No other word of any SRAM
-       changes.
+     - a write already in the loader's SRAM pin registers, or requested by
+       the schedule, completes with its own address and word. A write still
+       in the parser or the registers is lost with its packet. No other word
+       of any SRAM changes.
    * - a core reset during a load
      - the loader and the partition stop. The coefficient registers keep a
        mix of words, which no valid word uses, since the next start loads

@@ -460,15 +460,21 @@ SRAM pins and resets
 ~~~~~~~~~~~~~~~~~~~~
 
 SRAM contents are undefined at power-up and kept over either reset. On all six
-SRAMs the registers that drive the address, data, write-enable and any untied
-mask pins have no reset, and the register that drives the chip select has none
-either. Every request that feeds the select is reset, so the first clock edge
-in reset sets it to "no access". The pins therefore change only just after a
-clock edge. An access that was in the pin registers when a reset began
-completes at the next edge with its own address and data, and no word that the
-reset does not target is changed. A coefficient write that is still in
-``dbf_cmd``, ``dbf_regs`` or ``dbf_sched`` when a reset begins is lost with
-its packet, and a load stops at once in the loader and in the partition.
+SRAMs the registers that drive the chip select, address, data, write-enable
+and any untied mask pins have no reset. The registers with a reset that feed
+them (the loaders' and the alignment's requests, the slot's schedule entry and
+the alignments) are cleared by the SRAM reset, a register that takes the core
+reset at every rising edge of ``core_clk``. A reset therefore reaches them only
+just after a clock edge, and the inputs of the pin registers never move near
+one. At the first edge in reset the pin registers take the access that was
+already requested, and at the second they take "no access". An access that was
+in the pin registers or requested when a reset began completes with its own
+address and data, and no word that the reset does not target is changed. A
+coefficient write that is still in ``dbf_cmd`` or ``dbf_regs`` when a reset
+begins is lost with its packet, and one that ``dbf_sched`` has requested is
+written. A load stops at once at the loader's output and in the partition, and
+its SRAM reads end one cycle later. In test mode the SRAM reset follows the
+pin, as the core reset does.
 
 Command stream
 --------------
@@ -612,10 +618,14 @@ core reset, asserts at once and releases two cycles after the top.
 The minimum lengths cover these needs. For ``ref_rst_n``, four reference
 cycles fill the PLL enable registers with zeros and let both reset
 synchronizers settle. For ``core_rst_n``, three core cycles hold at least two
-rising edges at any phase. The first lets every SRAM take the access that its
-pin registers already hold and sets each select register to "no access", and
-the second has each SRAM latch that "no access", so all six are idle before
-the reset ends. Every other core register clears without a clock. That
+rising edges at any phase. At the first every SRAM takes the access that its
+pin registers hold, the pin registers take the last request and the SRAM
+reset clears the requests. At the second every SRAM takes that request and
+each select register is set to "no access". The third edge falls while the
+core reset synchronizer still holds the core in reset, and has each SRAM
+latch that "no access", so all six are idle before the core leaves reset.
+The registers on the SRAM reset clear at the first edge, and every other
+core register clears without a clock. That
 includes the valid and state bits added with the coefficient SRAMs and the
 command port: the loaders' read flags and ``coef_valid``, the partition's
 coefficient input valid, the hold and skid entries, ``link_valid``, the entry

@@ -5,6 +5,7 @@ module dbf_align
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      sram_rst_n,
 
   input  logic                      product_valid,
   input  logic [2:0]                product_pair,
@@ -61,8 +62,8 @@ module dbf_align
   logic        conflict_b;
 
   // Keep the SRAM pin registers free of reset, so the pins change only just
-  // after a clock edge. A reset clears the valid bits feeding them instead,
-  // which turns the next access into "no access".
+  // after a clock edge. The SRAM reset clears the valid bits feeding them just
+  // after an edge instead, which turns the access after next into "no access".
   assign next_write_address = {product_sample, product_pair};
 
   always_ff @(posedge clk) begin
@@ -71,8 +72,8 @@ module dbf_align
   end
 
   // Carry the written beat to the read stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       write_valid_q <= 1'b0;
       write_pair_q <= '0;
     end else begin

@@ -4,7 +4,7 @@ module dbf_calib
   import dbf_pkg::*;
 (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               sram_rst_n,
 
   input  logic                               elem_first,
   input  logic [2:0]                         expected_pair,
@@ -169,8 +169,9 @@ module dbf_calib
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear the valid on the SRAM reset, since it drives the alignment SRAMs' write select
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       valid_q <= 1'b0;
       pair_q <= '0;
     end else begin

@@ -5,6 +5,7 @@ module dbf_coef_load
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   sram_rst_n,
   input  logic                   scan_en,
 
   input  logic                   load_start,
@@ -41,19 +42,26 @@ module dbf_coef_load
   // Run a load to the last word of its set. A new start restarts it at word 0.
   assign load_next = load_start || (reading_q && ram_addr_q[4:0] != 5'(LOAD_WORDS - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       reading_q <= 1'b0;
-      latched_q <= 1'b0;
     end else begin
       reading_q <= load_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latched_q <= 1'b0;
+    end else begin
       latched_q <= reading_q;
     end
   end
 
   // Keep the SRAM pin registers free of reset, so that the pins change only
-  // just after a clock edge. A reset clears the requests instead and the next
-  // edge deselects, while an access already registered completes as it was.
+  // just after a clock edge. The SRAM reset clears the requests just after an
+  // edge, so the pin registers take the access already requested at that edge
+  // and "no access" at the next.
   always_ff @(posedge clk) begin
     ram_csb_q <= !(load_next || write_request);
 

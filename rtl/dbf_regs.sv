@@ -6,6 +6,7 @@ module dbf_regs
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              sram_rst_n,
   input  logic                              scan_en,
 
   input  logic                              write_valid,
@@ -198,8 +199,9 @@ module dbf_regs
       end
     end
 
-    always_ff @(posedge delay_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // Clear the alignments on the SRAM reset, since they feed the read address registers
+    always_ff @(posedge delay_clk or negedge sram_rst_n) begin
+      if (!sram_rst_n) begin
         delay_value_q <= '0;
       end else begin
         delay_value_q <= write_data[4:0];

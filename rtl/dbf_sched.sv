@@ -6,6 +6,7 @@ module dbf_sched
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          sram_rst_n,
   input  logic                          scan_en,
 
   input  logic                          beat_valid,
@@ -143,7 +144,6 @@ module dbf_sched
       guard_q <= GUARD_LEN_RESET;
       in_guard_q <= 1'b1;
       fetch_pending_q <= 1'b0;
-      entry_q <= '0;
     end else begin
       running_q <= running_d;
       slot_q <= slot_d;
@@ -154,9 +154,15 @@ module dbf_sched
         guard_q <= guard_len;
       end
       fetch_pending_q <= new_slot || (fetch_pending_q && table_read);
-      if (fetch) begin
-        entry_q <= table_read_data;
-      end
+    end
+  end
+
+  // Clear the slot's entry with the other registers that feed the loaders' SRAM pins
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      entry_q <= '0;
+    end else if (fetch) begin
+      entry_q <= table_read_data;
     end
   end
 
@@ -186,9 +192,15 @@ module dbf_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_enable_q <= '0;
-      slot_load_q <= 1'b0;
     end else begin
       slot_enable_q <= sched_run ? enable_q[DECISION_STAGES-1] : '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      slot_load_q <= 1'b0;
+    end else begin
       slot_load_q <= load_issue;
     end
   end
@@ -216,8 +228,8 @@ module dbf_sched
   // Refuse a write to the set that the beam loaded for this slot
   assign coef_in_use = running_q && coef_word[COEF_ADDR_W-1 -: SET_W] == slot_set[coef_beam];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       cfg_valid_q <= '0;
     end else begin
       for (int b = 0; b < BEAMS; b++) begin

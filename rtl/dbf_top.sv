@@ -42,6 +42,8 @@ module dbf_top
   logic                             ref_domain_clk;
   logic                             core_release;
   logic                             core_reset_n;
+  logic                             sram_reset_q;
+  logic                             sram_reset_n;
   logic                             lock_qualified;
   logic                             lock_lost;
   logic                             pll_locked;
@@ -181,6 +183,18 @@ module dbf_top
     .rst_n_out(core_reset_n)
   );
 
+  // Clear the requests that feed the SRAM pin registers just after a core_clk edge
+  // The core reset asserts at any moment, so a request that it cleared at once
+  // could move the pin registers' inputs inside their setup window, and each
+  // pin register would settle on its own: a write to a mixed address. Their
+  // reset comes from a register instead, and follows the pin in test mode as
+  // the core reset does.
+  always_ff @(posedge core_clk) begin
+    sram_reset_q <= core_reset_n;
+  end
+
+  assign sram_reset_n = test_mode ? core_reset_n : sram_reset_q;
+
   // PLL status into the core domain
   dbf_sync u_lock_sync (
     .clk     (core_clk),
@@ -216,7 +230,7 @@ module dbf_top
 
   dbf_calib u_calib (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .sram_rst_n     (sram_reset_n),
     .elem_first     (elem_first),
     .expected_pair  (expected_pair),
     .beat_valid     (beat_valid),
@@ -233,6 +247,7 @@ module dbf_top
   dbf_align u_align (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .sram_rst_n     (sram_reset_n),
     .product_valid  (product_valid),
     .product_pair   (product_pair),
     .product_sample (product_sample),
@@ -324,6 +339,7 @@ module dbf_top
   dbf_regs u_regs (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .sram_rst_n       (sram_reset_n),
     .scan_en          (scan_en),
     .write_valid      (reg_write_valid),
     .write_address    (reg_write_address),
@@ -365,6 +381,7 @@ module dbf_top
   dbf_sched u_sched (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .sram_rst_n       (sram_reset_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_pair        (beat_pair),
@@ -399,6 +416,7 @@ module dbf_top
   dbf_coef_load u_coef_load0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .sram_rst_n   (sram_reset_n),
     .scan_en      (scan_en),
     .load_start   (slot_load),
     .load_set     (slot_set[0]),
@@ -461,6 +479,7 @@ module dbf_top
   dbf_coef_load u_coef_load1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .sram_rst_n   (sram_reset_n),
     .scan_en      (scan_en),
     .load_start   (slot_load),
     .load_set     (slot_set[1]),
@@ -523,6 +542,7 @@ module dbf_top
   dbf_coef_load u_coef_load2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .sram_rst_n   (sram_reset_n),
     .scan_en      (scan_en),
     .load_start   (slot_load),
     .load_set     (slot_set[2]),
@@ -585,6 +605,7 @@ module dbf_top
   dbf_coef_load u_coef_load3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .sram_rst_n   (sram_reset_n),
     .scan_en      (scan_en),
     .load_start   (slot_load),
     .load_set     (slot_set[3]),

@@ -14,20 +14,22 @@ partition, the order bench ``tb/dbf_beam_order_tb.sv``):
      - control logic
    * - ``dbf_top``
      - 29 of 30 caught, 1 proved equivalent, 2 set aside
-     - 20 of 20 caught, 2 proved equivalent, 1 set aside
+     - 19 of 20 caught, 2 proved equivalent
    * - ``dbf_beam``
      - 30 of 30 caught, 2 proved equivalent, 1 set aside
      - 20 of 20 caught
 
 The one survivor of the top's draw over all modules is the select of
-``u_ref_clk_mux`` (below), which the scan shift simulation catches. The order
+``u_ref_clk_mux`` (below), which the scan shift simulation catches. The one
+survivor of its control draw, ``u_sched.running_q`` never reset, has no test
+(below). The order
 bench is an extra bench of the partition's sign-off configuration, which
 counts for the mutant check but not at a release. Without it the partition's
 control draw is 19 of 20 (95%), still over the bar of 70%. The check reports
 these lines::
 
     dbf_top  all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
-    dbf_top  control  100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
+    dbf_top  control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
     dbf_beam all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
     dbf_beam control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
@@ -104,6 +106,20 @@ that catches it.
        ``ERROR: no pair 0 gave 1 valid words, expected 0``. The bench check
        runs the top bench alone, so only the mutant and coverage checks run
        the order bench.
+
+The RTL with the SRAM reset (the registers that feed the SRAM pin registers
+cleared just after a clock edge) changed the text of the schedule's reset
+block, and the control draw of ``signoff run --only mutants`` on it took
+``u_sched.running_q`` never reset (mutant 90, rtl/dbf_sched.sv line 138).
+It survives, and no test is known that can catch it. In reset the mutant
+keeps ``running_q`` as it was, and the first clock edge after the release
+loads it with ``sched_run && (running_q || snapshot_start)``, which is 0,
+since ``SCHED_RUN`` resets to 0. For that one cycle a stale 1 reaches only
+logic that needs a command word or a beat at pair 0, and neither can arrive
+in the first cycle after a reset. The check's proof did not decide within its
+time. The test mode run with ``test_clk`` stopped, which caught
+``bcast_valid_q`` above, does not help here, since the stale value lasts only
+until the first edge.
 
 The clock-gate test enable (pin ``SCE`` stuck at 0) of earlier draws is now
 set aside by the check as scan-mode only. The scan shift simulation still
