@@ -48,12 +48,12 @@ placed_views() {
   done
 }
 
-# Trace every SRAM input to a register without reset; the fault run must fail
+# Trace every SRAM input to a register without reset and the registers in front of it; the fault runs must fail
 sram_pins() {
   CHECK_ODB="$1" openroad -no_init -no_splash -threads 2 -exit scripts/check_sram_pins.tcl
 }
 sram_pins_fault() {
-  ! SRAM_PIN_FAULT=1 CHECK_ODB="$1" openroad -no_init -no_splash -threads 2 -exit scripts/check_sram_pins.tcl
+  ! SRAM_PIN_FAULT="$2" CHECK_ODB="$1" openroad -no_init -no_splash -threads 2 -exit scripts/check_sram_pins.tcl
 }
 
 mkdir -p build/ci
@@ -91,7 +91,8 @@ step "dbf_top early sign-off" expect "$verdict" build/ci/top_early.log \
 step "dbf_top floorplan and scan check" make --no-print-directory check-floorplan-top
 step "top floorplan check fails on damaged databases" make --no-print-directory check-floorplan-selftest-top
 step "dbf_top SRAM pin registers" sram_pins $TOP/results/7_place.odb
-step "SRAM pin check fails on a reset register" sram_pins_fault $TOP/results/7_place.odb
+step "SRAM pin check fails on a reset register" sram_pins_fault $TOP/results/7_place.odb pin
+step "SRAM pin check fails on a request cleared by the core reset" sram_pins_fault $TOP/results/7_place.odb reset
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
