@@ -65,8 +65,10 @@ set_input_delay {*}$outside -max 4.0 $west_inputs
 set_input_delay {*}$outside -min 0.0 $west_inputs
 
 # Beam output
+# The top's 6.1 ns budget counts from core_clk_out, up to 0.3 ns ahead of the mean edge, and the
+# top's wire, port buffer and clock offset take up to 0.4 ns more.
 set beam_outputs [get_ports {beam_valid beam_data[*]}]
-set_output_delay {*}$outside -max 6.5 $beam_outputs
+set_output_delay {*}$outside -max 6.8 $beam_outputs
 set_output_delay {*}$outside -min 0.0 $beam_outputs
 
 # Scan chains
