@@ -107,23 +107,31 @@ set port_clock [expr {$sdc_mode eq "shift" ? "test_clk" : "core_clk"}]
 set outside [at_mean_arrival $port_clock]
 set scan_budget [expr {0.4 * [get_property [get_clocks $port_clock] period]}]
 
+# Forwarded clock lead
+# The neighbours count their budgets from the edge at core_clk_out, which the clock tree
+# puts 0 to 0.3 ns ahead of the port registers' mean arrival at every corner. So an input
+# may change that much before the mean edge and an output must settle that much sooner,
+# while a late input and an early output keep the whole budget.
+set clock_out_lead 0.3
+set lead [expr {$sdc_mode eq "shift" ? 0.0 : $clock_out_lead}]
+
 # Element stream
 set elem_inputs [get_ports {elem_valid elem_first elem_data[*]}]
 set_input_delay {*}$outside -max 4.5 $elem_inputs
-set_input_delay {*}$outside -min 0.0 $elem_inputs
-set_output_delay {*}$outside -max 4.5 [get_ports elem_ready]
+set_input_delay {*}$outside -min [expr {-$lead}] $elem_inputs
+set_output_delay {*}$outside -max [expr {4.5 + $lead}] [get_ports elem_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports elem_ready]
 
 # Command stream
 set cmd_inputs [get_ports {cmd_valid cmd_last cmd_data[*]}]
 set_input_delay {*}$outside -max 6.1 $cmd_inputs
-set_input_delay {*}$outside -min 0.0 $cmd_inputs
-set_output_delay {*}$outside -max 6.1 [get_ports cmd_ready]
+set_input_delay {*}$outside -min [expr {-$lead}] $cmd_inputs
+set_output_delay {*}$outside -max [expr {6.1 + $lead}] [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports cmd_ready]
 
 # Response stream and beam output
 set east_outputs [get_ports {rsp_valid rsp_data[*] beam_valid[*] beam_data[*]}]
-set_output_delay {*}$outside -max 6.1 $east_outputs
+set_output_delay {*}$outside -max [expr {6.1 + $lead}] $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # Scan chains

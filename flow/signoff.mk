@@ -104,5 +104,5 @@ own-run-top:
 	@for mode in $(OWN_MODES); do for corner in $(OWN_CLOCK_CORNERS); do \
 	  $(call own_check,clock_tree_$${mode}_$$corner,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OWN_STA) scripts/clock_tree.tcl,$(TOP_FAILED)); \
 	done; done
-	@$(call own_negative,clock_tree_tight,CHECK_INSERTION_NS=0.1 CHECK_SKEW_NS=0.001 CHECK_CLOCK_SLEW_NS=0.001 CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 $(OWN_STA) scripts/clock_tree.tcl,$(TOP_FAILED),\
+	@$(call own_negative,clock_tree_tight,CHECK_INSERTION_NS=0.1 CHECK_SKEW_NS=0.001 CHECK_CLOCK_OUT_LEAD_NS=0.001 CHECK_CLOCK_SLEW_NS=0.001 CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 $(OWN_STA) scripts/clock_tree.tcl,$(TOP_FAILED),\
 	  clock_tree/insertion/ss_100C_1v60 clock_tree/skew/ss_100C_1v60 clock_tree/core_clk_out/ss_100C_1v60 clock_tree/slew/func/ss_100C_1v60)

@@ -44,6 +44,15 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 set insertion_limit [setting CHECK_INSERTION_NS 6.0]
 set skew_limit [setting CHECK_SKEW_NS 0.7]
 
+# Read the lead of core_clk_out that the port budgets allow for
+set lead_limit ""
+set handle [open constraints/dbf_top.sdc]
+foreach line [split [read $handle] "\n"] {
+  regexp {^\s*set\s+clock_out_lead\s+([0-9.]+)\s*$} $line -> lead_limit
+}
+close $handle
+set lead_limit [setting CHECK_CLOCK_OUT_LEAD_NS $lead_limit]
+
 # Collect the core_clk sinks
 # Every flop, latch and SRAM clock pin is a sink, and the clock gates are
 # not. Each keeps its late and early rising arrival. A clock pin that no
@@ -188,10 +197,12 @@ if {[dict size $sinks] > 0} {
     set latency [expr {($late + $early) / 2.0}]
     set offset [expr {$latency - $mean}]
     set text [format "latency %.3f ns, mean of %d port registers %.3f ns, %+.3f ns apart" $latency [dict size $arrivals] $mean $offset]
-    if {abs($offset) > $skew_limit} {
-      result clock_tree/core_clk_out/$corner FAIL "$text, over $skew_limit ns"
+    if {$lead_limit eq ""} {
+      error "constraints/dbf_top.sdc sets no clock_out_lead"
+    } elseif {$offset > 0.0 || $offset < -$lead_limit} {
+      result clock_tree/core_clk_out/$corner FAIL "$text, outside the lead of 0 to $lead_limit ns that the port budgets allow"
     } else {
-      result clock_tree/core_clk_out/$corner PASS "$text, limit $skew_limit ns"
+      result clock_tree/core_clk_out/$corner PASS "$text, within the lead of 0 to $lead_limit ns that the port budgets allow"
     }
   }
 }
