@@ -7,7 +7,7 @@
 # worse (-4.33 ns) by a clkbuf_1 ahead of a wire across the partition column.
 
 source flow/common/corners.tcl
-read_corner_libraries {slow fast}
+read_corner_libraries {slow typical fast}
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 
@@ -22,7 +22,9 @@ puts "eco: round $eco_round"
 set r [expr {$eco_round > 1 ? "_r$eco_round" : ""}]
 
 # Give the repairs wire estimates for the nets that they change
-set_corner_parasitics {slow fast}
+# The typical corner is loaded for the lead of core_clk_out alone, which the
+# port budgets bound at every corner.
+set_corner_parasitics {slow typical fast}
 set reports $::env(FLOW_REPORTS)
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
@@ -33,8 +35,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Extraction in this session would drop the detailed router's patches from
 # the wires, and the detailed router then stops on them (DRT-1010).
 proc annotate {db spef} {
-  exec env FLOW_IN=$db FLOW_SPEF=$spef openroad -no_init -no_splash -exit flow/common/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
+  exec env FLOW_IN=$db FLOW_SPEF=$spef FLOW_EXTRACT_CORNERS=[list slow typical fast] \
+    openroad -no_init -no_splash -exit flow/common/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $spef.$corner.spef
   }
 }
@@ -1084,6 +1087,166 @@ if {!$deferred} {
 }
 puts "eco: $captured clock delay buffers put ahead of the capture clock gates"
 
+# Bring core_clk_out to its lead on the port registers' mean
+# The clock tree stage pads core_clk_out to the top flops' mean on placement
+# estimates, and routing takes the two apart: in run top-27 core_clk_out
+# stood 0.415, 0.447 and 0.317 ns ahead of the port registers' mean at ss,
+# tt and ff. The port budgets allow a lead of 0 to clock_out_lead, which the
+# SDC sets. The port registers are counted as the clock tree check counts
+# them, each beam output's register at its partition's clk pin plus the
+# partition's insertion by its timing view. At most six changes a round, each
+# the one that leaves the lead nearest the middle of the range at the worst
+# corner, bring it there: a clock delay buffer ahead of the port buffer, or
+# another master for the clock tree stage's pad or the buffer just ahead of
+# it, or that pad or buffer taken off.
+proc sdc_clock_out_lead {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*set\s+clock_out_lead\s+([0-9.]+)\s*$} $text -> lead]} {
+    utl::error FLW 197 "$sdc sets no clock_out_lead"
+  }
+  return $lead
+}
+proc port_register_means {} {
+  set weights {}
+  foreach port [get_ports {elem_ready cmd_ready rsp_valid rsp_data[*] beam_valid[*] beam_data[*]}] {
+    foreach start [get_fanin -to $port -flat -startpoints_only] {
+      if {[$start is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+      if {[[$inst getMaster] getName] eq "dbf_beam"} {
+        dict incr weights [$inst getName]/clk
+      } else {
+        dict set weights [$inst getName]/CLK 1
+      }
+    }
+  }
+  set inputs [get_ports {elem_valid elem_first elem_data[*] cmd_valid cmd_last cmd_data[*]}]
+  foreach end [get_fanout -from $inputs -flat -endpoints_only] {
+    if {![$end is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+      if {[$inst findITerm CLK] ne "NULL" && ![string match *clkp_* [[$inst getMaster] getName]]} {
+        dict set weights [$inst getName]/CLK 1
+      }
+    }
+  }
+  set sums {}
+  set count 0
+  dict for {name weight} $weights {
+    set partition [string match */clk $name]
+    dict for {corner time} [clock_arrivals_at [get_pins $name]] {
+      if {$partition} {
+        set time [expr {$time + [view_insertion $corner]}]
+      }
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $weight * $time}]
+    }
+    incr count $weight
+  }
+  if {$count == 0} {
+    utl::error FLW 198 "no port register found"
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+# Read core_clk_out at its driver, since the port carries the generated clock
+# core_clk_out, whose arrivals there mix the corners when several are loaded
+proc clock_out_offsets {means} {
+  set latency [clock_arrivals_at [get_pins -of_objects [get_nets core_clk_out] -filter "direction == output"]]
+  set offsets {}
+  dict for {corner mean} $means {
+    if {![dict exists $latency $corner]} {
+      utl::error FLW 199 "no core_clk arrival at core_clk_out at the $corner corner"
+    }
+    dict set offsets $corner [expr {[dict get $latency $corner] - $mean}]
+  }
+  return $offsets
+}
+proc clock_out_cost {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset + $::clock_out_lead / 2.0)}}]]
+}
+proc clock_out_text {offsets} {
+  return [join [lmap {corner offset} $offsets {format "%+.3f ns at %s" $offset $corner}] ", "]
+}
+set clock_out_lead [sdc_clock_out_lead $::env(FLOW_SDC)]
+set clock_out_buffer [[[[$block findBTerm core_clk_out] getNet] getFirstOutput] getInst]
+set clock_out_changes 0
+if {!$deferred} {
+  set port_means [port_register_means]
+  set offsets [clock_out_offsets $port_means]
+  set cost [clock_out_cost $offsets]
+  puts "eco: core_clk_out from the port registers' mean: [clock_out_text $offsets], lead allowed 0 to $clock_out_lead ns"
+
+  # Move towards the middle one change at a time: a delay buffer ahead of the
+  # port buffer, another master for the pad or buffer just ahead of it, or
+  # that pad or buffer taken off
+  set added 0
+  while {$clock_out_changes < 6 && $cost > $clock_out_lead / 2.0 - 0.05} {
+    set best ""
+    set best_cost $cost
+    set ahead [[[$clock_out_buffer findITerm A] getNet] getFirstOutput]
+    set buffer [expr {$ahead eq "NULL" ? "" : [$ahead getInst]}]
+    if {$buffer ne "" && (![regexp {^(clock_pad_|clock_out_delay)} [$buffer getName]]
+        || [llength [lsearch -all [lmap iterm [[$ahead getNet] getITerms] {$iterm isInputSignal}] 1]] != 1)} {
+      set buffer ""
+    }
+    foreach candidate $ahead_masters {
+      set master [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
+      set added_buffer [insert_ahead $clock_out_buffer $master clock_out_delay${r}_[expr {$added + 1}]]
+      set trial [clock_out_cost [clock_out_offsets $port_means]]
+      set slew [output_slew $added_buffer]
+      remove_ahead $clock_out_buffer $added_buffer
+      if {$trial < $best_cost - 0.005 && $slew <= $clock_slew_limit} {
+        set best [list add $master]
+        set best_cost $trial
+      }
+      if {$buffer ne "" && $master ne [$buffer getMaster]} {
+        set old [$buffer getMaster]
+        $buffer swapMaster $master
+        set trial [clock_out_cost [clock_out_offsets $port_means]]
+        set slew [output_slew $buffer]
+        $buffer swapMaster $old
+        if {$trial < $best_cost - 0.005 && $slew <= $clock_slew_limit} {
+          set best [list swap $master]
+          set best_cost $trial
+        }
+      }
+    }
+    if {$buffer ne ""} {
+      set name [$buffer getName]
+      set master [$buffer getMaster]
+      set location [$buffer getLocation]
+      remove_ahead $clock_out_buffer $buffer
+      set trial [clock_out_cost [clock_out_offsets $port_means]]
+      set buffer [insert_ahead $clock_out_buffer $master $name]
+      $buffer setLocation {*}$location
+      if {$trial < $best_cost - 0.005} {
+        set best [list remove $master]
+        set best_cost $trial
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best move master
+    if {$move eq "add"} {
+      insert_ahead $clock_out_buffer $master clock_out_delay${r}_[incr added]
+      set text "a [$master getName] ahead of [$clock_out_buffer getName]"
+    } elseif {$move eq "swap"} {
+      set text "[$buffer getName] from [[$buffer getMaster] getName] to [$master getName]"
+      $buffer swapMaster $master
+    } else {
+      set text "took off [$buffer getName] ([$master getName])"
+      remove_ahead $clock_out_buffer $buffer
+    }
+    set offsets [clock_out_offsets $port_means]
+    set cost [clock_out_cost $offsets]
+    incr clock_out_changes
+    puts "eco: core_clk_out: $text, [clock_out_text $offsets]"
+  }
+  puts "eco: core_clk_out: $clock_out_changes changes, [clock_out_text $offsets]"
+}
+
 # Read the SDC again after the clock edits
 # The SDC picks the port budgets' reference register from the clock
 # arrivals when it is read. Run top-21's second round kept the register
@@ -1108,7 +1271,7 @@ read_constraints_again $::env(FLOW_SDC)
 # the top's part of the beam outputs' budget 1.10 to 1.15 ns over its share.
 if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
     || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
-    || $captured > 0)} {
+    || $captured > 0 || $clock_out_changes > 0)} {
   repair_timing -setup -setup_margin 0.05
 }
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
@@ -1117,7 +1280,7 @@ if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $
 # below the stage on the same path.
 if {!$deferred && ([dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
     || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
-    || $captured > 0)} {
+    || $captured > 0 || $clock_out_changes > 0)} {
   repair_timing -hold -hold_margin 0.1
 }
 
@@ -1345,6 +1508,13 @@ dict for {load gate} $capture_gates {
   set offset [expr {[capture_mean $sinks] - $top_mean}]
   puts [format "eco: %s after the round: capture registers %+.3f ns from the top's mean %.3f ns at ss" $load $offset $top_mean]
   if {$offset < 0} {
+    incr mismatched
+  }
+}
+set offsets [clock_out_offsets [port_register_means]]
+puts "eco: core_clk_out after the round: [clock_out_text $offsets], lead allowed 0 to $clock_out_lead ns"
+dict for {corner offset} $offsets {
+  if {$offset > 0.0 || $offset < -$clock_out_lead} {
     incr mismatched
   }
 }
