@@ -36,31 +36,37 @@ period gives the shift column.
      - inside at ss, func and shift
      - routed top
    * - ``elem_valid``, ``elem_first``, ``elem_data`` in, ``elem_ready`` out
-     - 4.5 ns
-     - 7.26 ns, 35.14 ns
+     - 4.5 ns, 4.8 ns at ``elem_ready`` in func
+     - 7.26 ns (6.96 ns at ``elem_ready``), 35.14 ns
      - setup and hold pass at every corner in sign-off (run top-27)
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data`` in, ``cmd_ready``,
        ``rsp_valid``, ``rsp_data`` out
-     - 6.1 ns
-     - 5.66 ns, 33.54 ns
+     - 6.1 ns, 6.4 ns at the outputs in func
+     - 5.66 ns (5.36 ns at the outputs), 33.54 ns
      - setup and hold pass at every corner in sign-off (run top-27)
    * - ``beam_valid``, ``beam_data`` out
-     - 6.1 ns
-     - 5.66 ns, 33.54 ns
+     - 6.1 ns, 6.4 ns in func
+     - 5.36 ns, 33.54 ns
      - setup and hold pass at every corner in sign-off (run top-27)
    * - ``scan_in``, ``scan_out``
      - 4.848 ns in func, 16 ns in shift
      - 6.912 ns, 23.64 ns
      - setup and hold pass at every corner in sign-off (run top-27)
 
-The budgets count from the mean clock arrival at the top's own registers.
-Once the clock tree is built, the SDC takes as reference pin the register
-nearest that mean at every corner, so the budgets move with the tree.
-Sign-off holds every port register close to the mean. The beam pins are
-driven by the partitions' output registers, so the top's tree must bring
-those to the mean as well. ``core_clk_out`` comes from a leaf balanced to the
-mean arrival at the port registers, so you count the budgets from its edge
-(Landshut-DBF integration notes, Clocking). Both limits are in the clock
+The neighbors count the budgets from the edge at ``core_clk_out``
+(Landshut-DBF integration notes, Clocking), while the SDC counts them from
+the mean clock arrival at the top's own registers. Once the clock tree is
+built, the SDC takes as reference pin the register nearest that mean at every
+corner, so the budgets move with the tree. Sign-off holds every port register
+close to the mean. The beam pins are driven by the partitions' output
+registers, so the top's tree must bring those to the mean as well.
+``core_clk_out`` comes from a leaf that leads the port registers' mean by 0
+to 0.3 ns at every corner. An early edge at ``core_clk_out`` takes that lead
+from what a neighbor's logic would give the block, so the SDC adds 0.3 ns to
+every output's outside part (4.8 ns at ``elem_ready``, 6.4 ns at the east
+outputs, which leaves 6.96 and 5.36 ns inside at ss) and lets every input
+change 0.3 ns before the mean edge at hold. A late input and an early output
+lose nothing, so the other two bounds stay. Both limits are in the clock
 budgets below. At hold, an input path at ff must be longer than its
 register's hold time plus the 0.05 ns hold uncertainty and the time by which
 that register is clocked after the mean.
@@ -85,9 +91,10 @@ the capture register of ``dbf_coef_load(k)`` beside ``u_coef(k)``) and, but
 for ``rst_n``, goes straight to a partition register, so 4.0 ns outside
 leaves 11.76 - 4.0 = 7.76 ns inside. The partition's output register drives
 each beam pin, and the top's wire and east-strip port buffer carry it to the
-top's pin, behind which the top's 6.1 ns stands. The partition therefore gets
-6.1 ns plus 0.4 ns for that wire, the buffer and the clock offset, which is
-6.5 ns outside and leaves 11.76 - 6.5 = 5.26 ns inside. Shift keeps the
+top's pin, behind which the top's 6.1 ns stands, counted from ``core_clk_out``
+and so 6.4 ns from the mean. The partition therefore gets 6.4 ns plus 0.4 ns
+for that wire, the buffer and the clock offset, which is 6.8 ns outside and
+leaves 11.76 - 6.8 = 4.96 ns inside. Shift keeps the
 functional budgets against ``test_clk``, because the outside part is the same
 in both modes.
 
@@ -122,8 +129,8 @@ in both modes.
      - recovery +4.387 ns at ss, removal +0.224 ns at ff
      - pass in every copy at ss and ff (run top-27)
    * - ``beam_valid``, ``beam_data``
-     - 6.5 ns
-     - 5.26 ns, 33.14 ns
+     - 6.8 ns
+     - 4.96 ns, 32.84 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
      - pass in every copy at ss and ff (run top-27): the top's share
        0.093 to 0.131 ns to spare in setup at ss and 0.066 to 0.081 ns in

@@ -256,7 +256,7 @@ from one.
      - met4
      - vertical straps
 
-The partition's budget is 4.0 ns outside for the west inputs and 6.5 ns
+The partition's budget is 4.0 ns outside for the west inputs and 6.8 ns
 outside for ``beam_valid`` and ``beam_data``, with 0 ns as the hold bound.
 ``dbf_port_stage`` and ``dbf_coef_load`` of each partition sit in the row
 band beside its west pins, and its beam pins lie within 60 um of the top's

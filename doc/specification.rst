@@ -566,8 +566,9 @@ Clocks
 
 The PLL multiplies ``ref_clk`` by 4. ``core_clk_out`` (south) carries the
 core clock to the chip's neighbors, which capture the block's outputs on it.
-It is taken from a leaf of the top's tree that is balanced to the mean clock
-arrival at the port registers, so a neighbor sees the edge from which the
+It is taken from a leaf of the top's tree that leads the mean clock arrival
+at the port registers by 0 to 0.3 ns at every corner, and the port
+constraints allow for that lead, so a neighbor sees the edge from which the
 port budgets count. Its latency at each corner is in the integration notes
 (Landshut-DBF integration notes). Two root muxes (``dbf_clock_mux``) select
 ``test_clk`` for the core domain and the reference domain when ``test_mode``
@@ -848,8 +849,8 @@ Sizes and margins
      - port stage or loader register, top wire and buffer
      - 4.0 ns outside
    * - partition output budget
-     - top's 6.1 ns + east buffer and wire
-     - 6.5 ns outside
+     - top's 6.1 ns + lead of ``core_clk_out`` + east buffer and wire
+     - 6.8 ns outside
    * - static drop
      - 1.0% partition + 2.0% top
      - 3% per core rail
