@@ -112,6 +112,13 @@ from = ["ref_rst_n"]
 to = ["u_ref_ctrl.u_reset_sync.stage1_q", "u_ref_ctrl.u_reset_sync.stage2_q"]
 reason = "reference reset pin, released on ref_clk by the reference controller's synchronizer"
 
+# The scan stitch ends chain 4 with the reference domain's northernmost flop
+[[crossing]]
+scheme = "other"
+from = ["u_ref_ctrl.lock_lost"]
+to = ["scan_out"]
+reason = "the last flop of chain 4 drives scan_out[4], which is read only in shift, where both run on test_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ref_ctrl.lock_lost"]
@@ -123,8 +130,3 @@ from = ["u_ref_ctrl.lock_count_q"]
 to = ["u_lock_sync.stage1_q"]
 reason = "the lock counter's top bit is the qualified lock, two stages in u_lock_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ref_ctrl.lock_count_q"]
-to = ["scan_out"]
-reason = "the last flop of chain 4 drives scan_out[4], which is read only in shift, where both run on test_clk"
