@@ -259,15 +259,20 @@ that it needs).
        and the macro writes a mixed word to another address, which the next
        load sends to the partition. R16 closed this for the SRAMs as then
        built, and the loader at the top is new logic.
-     - The registers on the address, data, mask and write-enable pins of
-       every SRAM have no reset, and the select turns to "no access" only
-       at a clock edge. The rule covers all six SRAMs.
-     - The SRAM pin check on all six SRAMs of the final netlist, seen to
-       fail on a planted reset register; bench run ``coef_reset``, with a
-       core reset in each of 16 cycles after a coefficient write.
+     - The registers on the select, address, data, mask and write-enable
+       pins of every SRAM have no reset, and the registers that feed them
+       clear from the SRAM reset, which asserts only just after a clock
+       edge. The rule covers all six SRAMs.
+     - The SRAM pin check on all six SRAMs, which also traces every pin
+       register's inputs to the registers in front of them and fails on one
+       that an unsynchronized reset clears, seen to fail on the RTL before
+       the SRAM reset and on two planted faults; bench run ``coef_reset``,
+       with a core reset in each of 16 cycles after a coefficient write.
      - pass: bench run ``coef_reset`` on the RTL; SRAM pin check on the
-       final netlist of run top-16, all six SRAMs (338 input pins); its
-       planted fault fails in CI on the placed top
+       final netlist of run top-29, all six SRAMs (338 input pins, 228 pin
+       registers, 328 registers in front); it failed on 649 pin and
+       register pairs of the netlist before the SRAM reset, and both planted
+       faults fail in CI on the placed top
    * - R23
      - major
      - After a reset, when the coefficient registers no longer hold slot

@@ -109,10 +109,11 @@ Clocking
 
 The PLL multiplies ``ref_clk`` by 4. ``ref_clk`` has no fixed phase to any
 other clock of the chip. ``core_clk_out`` comes from a leaf of the block's
-tree that is balanced to the mean clock arrival at the port registers, so
-the edge you see there is the edge that the budgets count from. In scan
-shift the same pin carries ``test_clk``. The figures below are those of run
-top-16, which is not signed off.
+tree that leads the mean clock arrival at the port registers by 0 to 0.3 ns
+at every corner. The block's port constraints already allow for that lead,
+so you count every budget from the edge at ``core_clk_out``. In scan shift
+the same pin carries ``test_clk``. The figures below are those of run
+top-29, which is not signed off.
 
 .. list-table:: core_clk_out latency
    :header-rows: 1
@@ -120,19 +121,19 @@ top-16, which is not signed off.
    * - corner
      - PLL output to ``core_clk_out``
      - PLL output to the port registers (mean)
-     - difference (limit 0.7 ns)
+     - lead of ``core_clk_out`` (0 to 0.3 ns)
    * - ss_100C_1v60
-     - 5.844 ns
-     - 6.042 ns
-     - -0.198 ns
+     - 6.592 ns
+     - 6.637 ns
+     - 0.046 ns
    * - tt_025C_1v80
-     - 3.081 ns
-     - 3.392 ns
-     - -0.311 ns
+     - 3.469 ns
+     - 3.691 ns
+     - 0.222 ns
    * - ff_n40C_1v95
-     - 2.018 ns
-     - 2.241 ns
-     - -0.223 ns
+     - 2.272 ns
+     - 2.451 ns
+     - 0.179 ns
 
 Resets
 ------

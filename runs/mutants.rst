@@ -117,7 +117,8 @@ loads it with ``sched_run && (running_q || snapshot_start)``, which is 0,
 since ``SCHED_RUN`` resets to 0. For that one cycle a stale 1 reaches only
 logic that needs a command word or a beat at pair 0, and neither can arrive
 in the first cycle after a reset. The check's proof did not decide within its
-time. The test mode run with ``test_clk`` stopped, which caught
+time in the front-end run (``--only lock,coverage,mutants``), and the
+sign-off runs of run top-29 set it aside by rule and drew another. The test mode run with ``test_clk`` stopped, which caught
 ``bcast_valid_q`` above, does not help here, since the stale value lasts only
 until the first edge.
 

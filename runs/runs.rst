@@ -524,6 +524,31 @@ partition's timing model are estimates.
      - 0
      - 319,350
      - Closure after the architecture change
+   * - beam-route-6
+     - dbf_beam
+     - 4dd9ccc
+     - final database and views, the beam outputs at 6.8 ns outside: bit
+       for bit as run beam-route-3; sign-off SIGNOFF PASS
+     - +1.128
+     - 0.000
+     - +0.082
+     - 0 gcells
+     - 0
+     - 202,149
+     - Closure after the architecture change, Run top-29
+   * - top-29
+     - dbf_top
+     - a08e65a (flow of d93a208)
+     - final database from synthesis: the SRAM reset, the lead of
+       ``core_clk_out``; sign-off FAIL on setup, signal slew at ss and clock
+       slew at tt (listed in ``signoff/pending``), own checks OPEN
+     - -0.203 (sign-off, ss)
+     - -0.203
+     - +0.093
+     - 0 gcells
+     - 0
+     - 326,280
+     - Closure after the architecture change, Run top-29
 
 Top placement by mode
 ---------------------

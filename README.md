@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-27: the PLL in the southwest corner, the alignment
+The routed top of run top-29: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -99,16 +99,23 @@ and the top's own checks stay OPEN on insertion, skew at ss and the
 partitions' scan budget. Run top-28 (commit c56be5e) reads clock arrivals
 without the scan-data exception in the clock tree and ECO stages, which now
 take 4.5 and 30 minutes (75 and 41 before), and wrote run top-27's
-databases bit for bit.
+databases bit for bit. Run top-29 (the flow of commit d93a208, from
+synthesis) is the first layout of the RTL whose SRAM requests clear from a
+reset that asserts just after a clock edge, and of the port budgets counted
+from `core_clk_out`; its placement moved with the RTL, and its sign-off reads
+SIGNOFF FAIL on setup (-0.203 ns at one endpoint), two signal-slew pins at
+ss and clock-pin slew at tt, which stand in `signoff/pending` (Closure after
+the architecture change, Run top-29).
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-27 is the latest routed top (run top-28
-repeated its databases bit for bit); where its
-figure differs from release 1.0's, the release's (run top-17's) follows.
+view, so they are estimates. Run top-29 is the latest routed top, on the
+changed RTL and a new placement; where a row gives run top-27's figure
+(the last signed-off layout, repeated bit for bit by run top-28), run top-29's
+follows it, and release 1.0's (run top-17's) follows where it differs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -116,30 +123,30 @@ figure differs from release 1.0's, the release's (run top-17's) follows.
 | latency, `latency_cycles`, equal for every valid word | at most 28 | 24, the same for every word | bench `workload` and every run |
 | bench runs on the RTL | all pass | 12 of 12 at the top, 14 of 14 and the partition bench at the partition | `signoff --only bench` |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | RTL freeze record |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 at the top, 30 of 30 and 20 of 20 at the partition with its order bench | `signoff --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 at the top (on the RTL with the SRAM reset), 30 of 30 and 20 of 20 at the partition with its order bench | `signoff --only mutants` |
 | partition cells (FD_TAPS 3) | about 17,000 | 18,662 synthesized (17,142 without buffers and ties) | beam-route-3 |
 | top's own cells | about 15,000, at most 30,000 | 13,076 synthesized with the stock map, 15,931 placed without taps | top-11 |
-| sign-off of dbf_beam | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | beam-route-3 |
+| sign-off of dbf_beam | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record within 2%, with the beam outputs at 6.8 ns (run beam-route-6, bit for bit beam-route-3's layout) | beam-route-6 |
 | routed setup and hold, dbf_beam | not negative | +1.128 ns at ss, hold +0.082 ns at ff | beam-route-3 |
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
-| routed setup and hold, dbf_top | not negative | pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-27; release 1.0 |
-| top slew and capacitance | no violation | none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-27; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | run top-29: SIGNOFF FAIL (setup, signal slew at ss, clock-pin slew at tt, listed in `signoff/pending`; crossings and record mended after the run, see Run top-29); run top-27: SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
+| routed setup and hold, dbf_top | not negative | run top-29: -0.203 ns at ss (one endpoint, `u_sched.entry_q[8]`), hold +0.093 ns; run top-27: pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-27; release 1.0 |
+| top slew and capacitance | no violation | run top-29: 2 pins at ss (place10813/A 0.993 ns), no capacitance violation; run top-27: none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-27; release 1.0 |
 | top router violations, DRC, antennas | 0 | 0, 0, 0 | top-27; release 1.0 |
 | LVS of the whole top | pass | pass | top-27; release 1.0 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | 7.491 ns at ss (run top-26: 7.491 ns; run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-27, own checks; release 1.0 |
-| clock skew over both levels | 0.7 ns | 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-27, own checks; release 1.0 |
+| clock insertion over both levels | 6.0 ns | run top-29: 8.176 ns at ss; run top-27: 7.491 ns at ss (run top-26: 7.491 ns; run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-27, own checks; release 1.0 |
+| clock skew over both levels | 0.7 ns | run top-29: 1.474 ns at ss, 0.801 ns at tt, 0.499 ns at ff; run top-27: 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-27, own checks; release 1.0 |
 | port skew | 0.5 ns at ss | pass at every corner, 0.396 ns (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-27; release 1.0 |
-| `core_clk_out` against the port registers | 0.7 ns | -0.415 ns at ss, -0.447 ns at tt, -0.317 ns at ff (run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-27, own checks; release 1.0 |
-| clock slew at the typical corner | 150 ps | pass at the top (205 of 4,655 pins over in run top-15) | top-27; release 1.0 |
-| flat setup and hold over both levels | not negative | +0.064 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.047 ns in shift mode; every net annotated (run top-26: +0.063 ns, +0.082 and +0.048 ns; run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-27, own checks; release 1.0 |
+| `core_clk_out` against the port registers | a lead of 0 to 0.3 ns, which the port budgets allow for | -0.046 ns at ss, -0.222 ns at tt, -0.179 ns at ff (run top-29); before the lead was bounded, -0.415, -0.447 and -0.317 ns (run top-27; run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-27, own checks; release 1.0 |
+| clock slew at the typical corner | 150 ps | run top-29: 60 of 4,667 pins over, worst 270 ps; run top-27: pass (205 of 4,655 pins over in run top-15) | top-29, top-27; release 1.0 |
+| flat setup and hold over both levels | not negative | run top-29: -0.203 ns setup at ss (`u_sched.entry_q[8]`), hold +0.082 ns at ff in func mode; run top-27: +0.064 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.047 ns in shift mode; every net annotated (run top-26: +0.063 ns, +0.082 and +0.048 ns; run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-27, own checks; release 1.0 |
 | partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget, listed in `signoff/pending`); the coefficient inputs' hold now holds in all four partitions, the top's margin +0.094 to +0.595 ns at ss and +0.009 to +0.159 ns at ff (run top-26: 0.005 ns short in `u_beam0` at ss), and the beam outputs' budget with the top's margin +0.093 to +0.131 ns at ss (run top-25: 1.100 to 1.151 ns short; run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-27, own checks; release 1.0 |
 | static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-27 |
 | PLL supply drop at 3 mA | 2% | 0.0077% | top-27, own checks |
-| hold buffers | under 8% of cell area | 3.03% of the top (966 buffers; run top-26: 3.02%; run top-25: 3.28%; release 1.0: 3.03%) | top-27, own checks; release 1.0 |
+| hold buffers | under 8% of cell area | 3.05% of the top in run top-29 (996 buffers); 3.03% in run top-27 (966 buffers; run top-26: 3.02%; run top-25: 3.28%; release 1.0: 3.03%) | top-27, own checks; release 1.0 |
 
 ## Outline
 
@@ -200,6 +207,21 @@ the first two items below stand in `signoff/pending`, and a release, which
 leaves nothing open, fails on them.
 
 Open items:
+
+- Run top-29, the latest layout, misses sign-off's setup at ss by 0.203 ns
+  at one endpoint (the schedule table read, `u_cmd.read_valid` to
+  `u_sched.entry_q[8]`), has two signal pins over the slew limit at ss and
+  60 clock pins over 150 ps at tt, and its clock insertion (8.176 ns) and
+  skew (1.474 ns at ss, 0.801 ns at tt) are worse than run top-27's: the RTL
+  change moved the placement, and the schedule table now stands in the
+  northwest, away from the parser. A probe put a clock delay buffer ahead of
+  the failing flop's clock pin and read +0.030 to +0.197 ns; an ECO step for
+  such endpoints, a repeater on the slow signal net's routed wire and the
+  table's placement are the next attempts (Closure after the architecture
+  change, Run top-29).
+- The crossing entry at the end of scan chain 4 and the sign-off record
+  were mended after run top-29's sign-off (`--only crossings` passes);
+  whether the whole sign-off now reads OPEN is in the Run top-29 record.
 
 - Over both levels, routed (run top-27): insertion 7.491 ns at ss against
   6.0 ns, and skew 0.755 ns at ss against 0.7 ns (0.514 ns at tt and 0.356
@@ -284,10 +306,10 @@ design, bench, coverage and mutant checks at both levels, the four-state
 reset check, the partition flow through global placement with its checks,
 the floorplan and scan check and its self-test at both levels, the
 partition's scan shift simulation, the top's placement, the SRAM pin check
-on the placed top with its planted fault, and `signoff run --early` at both
-levels, and the self-test of the own checks' verdict. It took 23 minutes at
-eight threads, with an empty HOME, on a clean clone of commit 96723f8 (19
-passed, 0 failed).
+on the placed top with its two planted faults, and `signoff run --early` at both
+levels, and the self-test of the own checks' verdict. It took 25 minutes at
+six threads beside a layout run, with an empty HOME, on a clean clone of
+commit 82506ba (20 passed, 0 failed).
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
 `make layouts` for both GDS files, and `make help` for the rest. Every stage
