@@ -540,7 +540,7 @@ partition's timing model are estimates.
      - dbf_top
      - a08e65a (flow of d93a208)
      - final database from synthesis: the SRAM reset, the lead of
-       ``core_clk_out``; sign-off FAIL on setup, signal slew at ss and clock
+       ``core_clk_out``; sign-off OPEN on setup, signal slew at ss and clock
        slew at tt (listed in ``signoff/pending``), own checks OPEN
      - -0.203 (sign-off, ss)
      - -0.203

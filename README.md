@@ -103,8 +103,8 @@ databases bit for bit. Run top-29 (the flow of commit d93a208, from
 synthesis) is the first layout of the RTL whose SRAM requests clear from a
 reset that asserts just after a clock edge, and of the port budgets counted
 from `core_clk_out`; its placement moved with the RTL, and its sign-off reads
-SIGNOFF FAIL on setup (-0.203 ns at one endpoint), two signal-slew pins at
-ss and clock-pin slew at tt, which stand in `signoff/pending` (Closure after
+SIGNOFF OPEN, with setup (-0.203 ns at one endpoint), two signal-slew pins
+at ss and clock-pin slew at tt standing in `signoff/pending` (Closure after
 the architecture change, Run top-29).
 
 ## Targets and results
@@ -131,7 +131,7 @@ follows it, and release 1.0's (run top-17's) follows where it differs.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | run top-29: SIGNOFF FAIL (setup, signal slew at ss, clock-pin slew at tt, listed in `signoff/pending`; crossings and record mended after the run, see Run top-29); run top-27: SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | run top-29: SIGNOFF OPEN, 26 passed, open on setup, signal slew at ss and clock-pin slew at tt (listed in `signoff/pending`), record renewed; run top-27: SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
 | routed setup and hold, dbf_top | not negative | run top-29: -0.203 ns at ss (one endpoint, `u_sched.entry_q[8]`), hold +0.093 ns; run top-27: pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-27; release 1.0 |
 | top slew and capacitance | no violation | run top-29: 2 pins at ss (place10813/A 0.993 ns), no capacitance violation; run top-27: none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-27; release 1.0 |
 | top router violations, DRC, antennas | 0 | 0, 0, 0 | top-27; release 1.0 |
@@ -219,9 +219,9 @@ Open items:
   such endpoints, a repeater on the slow signal net's routed wire and the
   table's placement are the next attempts (Closure after the architecture
   change, Run top-29).
-- The crossing entry at the end of scan chain 4 and the sign-off record
-  were mended after run top-29's sign-off (`--only crossings` passes);
-  whether the whole sign-off now reads OPEN is in the Run top-29 record.
+- With the crossing entry at the end of scan chain 4 moved and the record
+  renewed, the whole sign-off of run top-29 reads SIGNOFF OPEN (26 passed;
+  open: slack, clocks, electrical), so the top is not signed off.
 
 - Over both levels, routed (run top-27): insertion 7.491 ns at ss against
   6.0 ns, and skew 0.755 ns at ss against 0.7 ns (0.514 ns at tt and 0.356
