@@ -11,11 +11,12 @@ read_corner_libraries {slow typical fast}
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 
-# The stage runs in at most three rounds, each a session of its own on the
+# The stage runs in at most four rounds, each a session of its own on the
 # database that the last one routed. Another round follows when the first
 # put repeaters on upper clock nets, whose loads then get back their clock
 # arrivals on the last round's extraction, or when a round left those
-# arrivals shifted, or setup, hold or slew broken.
+# arrivals shifted, or setup, hold or slew broken. Run top-29's third round
+# still left setup and slew broken, so a fourth may follow.
 set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
 puts "eco: round $eco_round"
 # Cells and nets that a later round adds carry its number, as in eco_round_r2_1
@@ -731,6 +732,108 @@ foreach net [$block getNets] {
 global_connect
 puts "eco: $round_buffers buffers put ahead of signal loads beyond an obstruction"
 
+# Put a repeater midway along a strongest driver's long routed wire
+# Run top-29's routes left one net that neither rule above takes over the
+# limit after three rounds: net11863, from the buf_16 wire11864 beside
+# u_coef0's west edge (746, 355 um) to place10813/A in the band above
+# u_coef1 (1388, 1201 um), 1,486 um apart, with 0.993 ns at ss on that pin.
+# Its driver is the strongest buffer already. A load over the limit less
+# 0.1 ns on a net driven by a buf_16 or a clkbuf_16 gets a buf_16 on the
+# routed wire to the farthest such load, at the first of the points at 0.5,
+# 0.45, 0.55 and so on to 0.3 and 0.7 of its length that lies over no macro
+# (one there is legalized off it), and the loads farther along the wire than
+# that point go behind it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc over_macro {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set wire_repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [string match channel_* [$net getName]]
+      || [string match eco_round*_near [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__(clk)?buf_16$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set slow {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [pin_slew [$iterm getName]] > $signal_slew_limit} {
+      lappend slow $iterm
+    }
+  }
+  if {[llength $slow] == 0} {
+    continue
+  }
+  set graph [wire_graph $net]
+  lassign [$driver getAvgXY] - x y
+  set from [wire_node $graph $x $y]
+  set lengths {}
+  set longest {}
+  set joined 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set path [wire_path $graph $from [wire_node $graph $x $y]]
+    if {[llength $path] == 0} {
+      set joined 0
+      break
+    }
+    lappend lengths [list $iterm [wire_path_length $path]]
+    if {[lsearch -exact $slow $iterm] >= 0 && ([llength $longest] == 0
+        || [wire_path_length $path] > [wire_path_length $longest])} {
+      set longest $path
+    }
+  }
+  if {!$joined} {
+    puts "eco: the decoded wire of [$net getName] doesn't join its driver to every load, so no repeater is put on it"
+    continue
+  }
+  set fraction 0.5
+  foreach trial {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+    if {![over_macro [wire_path_point $longest $trial]]} {
+      set fraction $trial
+      break
+    }
+  }
+  set point [wire_path_point $longest $fraction]
+  set reach [expr {$fraction * [wire_path_length $longest]}]
+  set far [lmap entry $lengths {expr {[lindex $entry 1] > $reach ? [lindex $entry 0] : [continue]}}]
+  set name eco_wire${r}_[incr wire_repeaters]
+  set buffer [odb::dbInst_create $block $round_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s, %.0f um of wire to its farthest slow load: %d loads behind %s at %.2f of it (%.1f, %.1f)" \
+    [$net getName] [ord::dbu_to_microns [wire_path_length $longest]] [llength $far] ${name}_buffer $fraction \
+    {*}[lmap v $point {ord::dbu_to_microns $v}]]
+  if {$wire_repeaters >= 10} {
+    break
+  }
+}
+global_connect
+puts "eco: $wire_repeaters repeaters put on the long wires of the strongest drivers"
+
 # Move a delay cell that drives one slow load beside that load
 # The first round's hold repair of a trial on run top-19 put a dlygate4sd3_1
 # (hold13104) beside its flop and 191 um of wire from the SRAM address pin
@@ -763,8 +866,11 @@ puts "eco: $moved_delays delay cells moved beside their one slow load"
 # tries other masters for the load and the pads and buffers that follow it
 # one to one, for the least shift of the mean arrival below the load at ss
 # (late) and at ff (early), with no edge at their own loads over the flow's
-# limit less 0.1 ns; a master swap keeps the cell's pins and so the
-# extracted wires. A load that stays early by more than 0.05 ns then gets a
+# limit, and none at a register's clock pin over the clock-pin limit above;
+# a master swap keeps the cell's pins and so the extracted wires. Run
+# top-29's second round, held to the flow's limit alone, gave three leaf
+# drivers of 20 flops each a clkbuf_4, whose 0.41 ns edges at ss stood at
+# 255 to 270 ps at tt, against sign-off's 150 ps. A load that stays early by more than 0.05 ns then gets a
 # clock delay buffer ahead of it, and its own master is chosen again. That
 # buffer's short input net has no extracted wire until the round ends, so
 # the next round checks it.
@@ -784,6 +890,22 @@ proc output_slew {inst} {
     }
   }
   return $worst
+}
+# The edge limit at a cell's loads: the clock-pin limit where one of them is
+# a register's clock pin, the flow's limit elsewhere
+proc output_limit {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {[$iterm isInputSignal] && $pin ne "" && [get_property $pin is_register_clock]} {
+        return $::clock_pin_limit
+      }
+    }
+  }
+  return $::clock_slew_limit
 }
 # The load and the buffers that follow it one to one
 proc buffer_chain {inst} {
@@ -820,7 +942,7 @@ proc tune_chain {chain sinks late early} {
       set master [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
       $inst swapMaster $master
       set cost [arrival_cost $sinks $late $early]
-      if {[output_slew $inst] <= $::clock_slew_limit && $cost < $best_cost - 0.001} {
+      if {[output_slew $inst] <= [output_limit $inst] && $cost < $best_cost - 0.001} {
         set best $master
         set best_cost $cost
       }
@@ -1271,16 +1393,96 @@ read_constraints_again $::env(FLOW_SDC)
 # the top's part of the beam outputs' budget 1.10 to 1.15 ns over its share.
 if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
     || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
-    || $captured > 0 || $clock_out_changes > 0)} {
+    || $captured > 0 || $clock_out_changes > 0 || $wire_repeaters > 0)} {
   repair_timing -setup -setup_margin 0.05
 }
+
+# Clock an endpoint that the setup repair leaves short a little later
+# In run top-29 one endpoint stayed short after three rounds of repair,
+# u_cmd.read_valid to u_sched.entry_q[8] at -0.203 ns at ss: the schedule
+# table's read index mux and about 4 ns of wire and buffers, which the
+# repair had sized as far as it could. A probe on that database put each
+# clock delay master ahead of the flop's clock pin: clkbuf_2 +0.030 ns,
+# clkdlybuf4s15_2 +0.121, clkdlybuf4s25_2 +0.241 and clkdlybuf4s50_2
+# +0.616 ns of setup, the paths that it launches keeping 2.9 ns or more, and
+# hold at its scan data input falling from 0.287 to 0.106 and -0.061 ns
+# with the last two. Each endpoint of a top flop left under the setup margin
+# after the repair, at most 20 a round, gets the clock delay master that
+# leaves the least of its own setup slack and that of the paths it launches
+# highest, with hold (and removal) at each of its inputs kept at the hold
+# margin of 0.1 ns or above and its clock pin's edge within the clock-pin
+# limit; no buffer if none gains. The hold repair below sees the result.
+set skew_masters {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+proc register_pin {cell lib_name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $lib_name} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc register_slacks {cell} {
+  set clock [register_pin $cell CLK]
+  set setup [get_property [register_pin $cell D] slack_max]
+  set launched [lindex [find_timing_paths -from $clock -path_delay max -group_path_count 1] 0]
+  if {$launched ne ""} {
+    set setup [expr {min($setup, [get_property $launched slack])}]
+  }
+  set hold 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  return [list $setup $hold [get_property $clock slew_max]]
+}
+set skewed 0
+if {!$deferred} {
+  # Names first: a netlist edit leaves the other path ends stale
+  set short_ends [lmap end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 20 -endpoint_path_count 1] {
+    get_full_name [get_property $end endpoint]
+  }]
+  foreach name $short_ends {
+    set pin [get_pins -quiet $name]
+    set cell [expr {$pin eq "" ? "" : [$pin instance]}]
+    if {$cell eq "" || [get_property $pin lib_pin_name] ne "D" || [register_pin $cell CLK] eq ""
+        || ![string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
+      puts "eco: $name is no data pin of a top flop, left to the repair"
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [register_slacks $cell] setup hold
+    set best ""
+    set best_setup $setup
+    foreach candidate $skew_masters {
+      set buffer [insert_ahead $inst [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate] clock_skew${r}_[expr {$skewed + 1}] CLK]
+      lassign [register_slacks $cell] trial_setup trial_hold trial_slew
+      remove_ahead $inst $buffer CLK
+      if {$trial_setup > $best_setup + 0.001 && $trial_hold >= 0.1 && $trial_slew <= $clock_pin_limit} {
+        set best $candidate
+        set best_setup $trial_setup
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s at %.3f ns of setup, no clock delay gains" [get_full_name $cell] $setup]
+      continue
+    }
+    insert_ahead $inst [[ord::get_db] findMaster sky130_fd_sc_hd__$best] clock_skew${r}_[incr skewed] CLK
+    puts [format "eco: %s: %s ahead of its clock pin, setup %.3f ns before and %.3f ns after" [get_full_name $cell] $best \
+      $setup $best_setup]
+  }
+}
+puts "eco: $skewed clock delay buffers put ahead of registers left short at setup"
 # Hold is repaired with 0.1 ns in hand: run top-16's ECO left +0.044 ns at
 # ff on its own extraction and sign-off read +0.045 ns, but the flat timing
 # over both levels read -0.022 ns at a scan input of u_power_acc, 0.066 ns
 # below the stage on the same path.
 if {!$deferred && ([dict get $found hold] < 0.1 || [llength $sharpen] > 0 || $splits > 0 || $round_buffers > 0
     || $repeaters > 0 || $restored > 0 || $delays > 0 || $moved_delays > 0 || $aligned > 0 || $retuned > 0
-    || $captured > 0 || $clock_out_changes > 0)} {
+    || $captured > 0 || $clock_out_changes > 0 || $wire_repeaters > 0 || $skewed > 0)} {
   repair_timing -hold -hold_margin 0.1
 }
 
@@ -1484,7 +1686,7 @@ annotate $::env(FLOW_OUT) ${stem}_output
 set result [measure "after the ECO's round $eco_round, extracted"]
 exceptions_off
 
-# Run another round on this round's database, at most three in all
+# Run another round on this round's database, at most four in all
 set mismatched 0
 foreach entry $restore {
   lassign $entry name late early count
@@ -1518,7 +1720,7 @@ dict for {corner offset} $offsets {
     incr mismatched
   }
 }
-if {$eco_round < 3 && ([llength $repeats] > 0 || $mismatched > 0 || $deferred || [dict get $result setup] < 0
+if {$eco_round < 4 && ([llength $repeats] > 0 || $mismatched > 0 || $deferred || [dict get $result setup] < 0
     || [dict get $result hold] < 0 || [dict get $result slew] > 0)} {
   set this_round ${base}_round$eco_round.odb
   file rename -force $::env(FLOW_OUT) $this_round
