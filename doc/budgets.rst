@@ -8,11 +8,11 @@ specification covers a path, the clock or the supply across both levels, it
 is shared out between them, and each level is signed off against its own
 share. The partition's figures below come from run beam-route-3, whose
 recorded sign-off reads SIGNOFF PASS. The top's column gives the figures
-of run top-27, the last routed top whose sign-off reads SIGNOFF PASS and
-whose own checks stand OPEN on the rows of ``signoff/pending`` (Closure
-after the architecture change), and names another run where it keeps one.
-Run top-29, the latest, is built on the changed RTL and a new placement,
-fails sign-off on setup and slew, and is named where its figure is given.
+of run top-27, the last routed top on the RTL before the SRAM reset
+(Closure after the architecture change), and names another run where it
+keeps one. Run top-30, the latest, is built on the changed RTL and a new
+placement, its sign-off reads SIGNOFF PASS and its own checks stand OPEN
+on the rows of ``signoff/pending``; it is named where its figure is given.
 
 Top-level ports
 ---------------
@@ -133,8 +133,8 @@ in both modes.
      - 6.8 ns
      - 4.96 ns, 32.84 ns
      - +3.583 ns setup at ss, +0.187 ns hold at ff
-     - pass in every copy at ss and ff (run top-29, 6.8 ns budget): the
-       top's share 0.078 to 0.137 ns to spare in setup at ss and 0.065 to
+     - pass in every copy at ss and ff (run top-30, 6.8 ns budget): the
+       top's share 0.079 to 0.138 ns to spare in setup at ss and 0.065 to
        0.071 ns in hold at ff (run top-27, 6.5 ns budget: 0.093 to 0.131
        and 0.066 to 0.081 ns); run top-25 failed by 1.10 to 1.15 ns at ss, behind hold
        buffers that its ECO put in before aligning the partitions
@@ -232,7 +232,7 @@ registers and SRAMs.
    * - ``core_clk_out`` from the mean of the port registers, every corner
      - a lead of 0 to 0.3 ns, which the port budgets allow for
      -
-     - -0.046 ns at ss, -0.222 ns at tt, -0.179 ns at ff (run top-29;
+     - -0.049 ns at ss, -0.224 ns at tt, -0.180 ns at ff (run top-30;
        run top-27, before the lead was bounded: -0.415, -0.447 and
        -0.317 ns)
 

@@ -269,7 +269,7 @@ that it needs).
        the SRAM reset and on two planted faults; bench run ``coef_reset``,
        with a core reset in each of 16 cycles after a coefficient write.
      - pass: bench run ``coef_reset`` on the RTL; SRAM pin check on the
-       final netlist of run top-29, all six SRAMs (338 input pins, 228 pin
+       final netlist of run top-30, all six SRAMs (338 input pins, 228 pin
        registers, 328 registers in front); it failed on 649 pin and
        register pairs of the netlist before the SRAM reset, and both planted
        faults fail in CI on the placed top

@@ -113,7 +113,7 @@ tree that leads the mean clock arrival at the port registers by 0 to 0.3 ns
 at every corner. The block's port constraints already allow for that lead,
 so you count every budget from the edge at ``core_clk_out``. In scan shift
 the same pin carries ``test_clk``. The figures below are those of run
-top-29, which is not signed off.
+top-30, whose sign-off reads SIGNOFF PASS.
 
 .. list-table:: core_clk_out latency
    :header-rows: 1
@@ -124,16 +124,16 @@ top-29, which is not signed off.
      - lead of ``core_clk_out`` (0 to 0.3 ns)
    * - ss_100C_1v60
      - 6.592 ns
-     - 6.637 ns
-     - 0.046 ns
+     - 6.641 ns
+     - 0.049 ns
    * - tt_025C_1v80
      - 3.469 ns
-     - 3.691 ns
-     - 0.222 ns
+     - 3.693 ns
+     - 0.224 ns
    * - ff_n40C_1v95
      - 2.272 ns
      - 2.451 ns
-     - 0.179 ns
+     - 0.180 ns
 
 Resets
 ------

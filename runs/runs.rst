@@ -549,6 +549,20 @@ partition's timing model are estimates.
      - 0
      - 326,280
      - Closure after the architecture change, Run top-29
+   * - top-30
+     - dbf_top
+     - 84e72e9, from the ECO on run top-29's routed database
+     - final database: the ECO's clock delay ahead of three flops left short
+       at setup, repeaters on three long wires of buf_16 drivers, the
+       clock-pin limit in its restore step, four rounds; sign-off SIGNOFF
+       PASS, own checks OPEN
+     - +0.099 (sign-off, ss)
+     - 0.000
+     - +0.100
+     - 0 gcells
+     - 0
+     - 326,370
+     - Closure after the architecture change, Run top-30
 
 Top placement by mode
 ---------------------

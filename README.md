@@ -10,7 +10,7 @@ partition `dbf_beam` holds logic only.
 
 ![dbf_top after routing](doc/images/dbf_top_route.png)
 
-The routed top of run top-29: the PLL in the southwest corner, the alignment
+The routed top of run top-30: the PLL in the southwest corner, the alignment
 SRAMs and the shared logic in the west column, one coefficient SRAM per beam
 in the middle column with its row band below it, and the four partitions in
 the east column. The strips beside the SRAMs hold no logic.
@@ -105,17 +105,26 @@ reset that asserts just after a clock edge, and of the port budgets counted
 from `core_clk_out`; its placement moved with the RTL, and its sign-off reads
 SIGNOFF OPEN, with setup (-0.203 ns at one endpoint), two signal-slew pins
 at ss and clock-pin slew at tt standing in `signoff/pending` (Closure after
-the architecture change, Run top-29).
+the architecture change, Run top-29). Run top-30 (commit 84e72e9, from the
+ECO on run top-29's routed database) closes all three in the ECO: a clock
+delay ahead of each flop that the setup repair leaves short, a repeater
+midway on a buf_16's long routed wire, and the clock-pin limit kept where
+it swaps a leaf driver. `signoff run signoff/dbf_top.toml` reads SIGNOFF
+PASS (30 checks, setup +0.099 ns, hold +0.100 ns, the record within its
+2%), and the top's own checks read OPEN on insertion, skew and the
+partitions' scan budget (Closure after the architecture change, Run
+top-30).
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the table of runs.
 Slack is at the slow corner with 5% OCV and 0.36 ns of uncertainty. Routed
 figures are from extracted parasitics; they rest on the SRAMs' typical-only
-view, so they are estimates. Run top-29 is the latest routed top, on the
-changed RTL and a new placement; where a row gives run top-27's figure
-(the last signed-off layout, repeated bit for bit by run top-28), run top-29's
-follows it, and release 1.0's (run top-17's) follows where it differs.
+view, so they are estimates. Run top-30 is the latest routed top, on the
+changed RTL and run top-29's placement, and is signed off; where a row gives
+run top-27's figure (the last layout on the RTL before the SRAM reset,
+repeated bit for bit by run top-28), run top-30's comes first, and release
+1.0's (run top-17's) follows where it differs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -131,22 +140,22 @@ follows it, and release 1.0's (run top-17's) follows where it differs.
 | partition utilization | 50% | 47.7% routed, 44.0% placed | beam-route-3 |
 | partition router violations, antennas, DRC | 0 | 0, 0, 0 | beam-route-3 |
 | partition clock insertion | 2.0 ns share | 1.79 to 2.29 ns at ss | beam-route-3 |
-| sign-off of dbf_top | SIGNOFF PASS | run top-29: SIGNOFF OPEN, 26 passed, open on setup, signal slew at ss and clock-pin slew at tt (listed in `signoff/pending`), record renewed; run top-27: SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-27, top-22; release 1.0 |
-| routed setup and hold, dbf_top | not negative | run top-29: -0.203 ns at ss (one endpoint, `u_sched.entry_q[8]`), hold +0.093 ns; run top-27: pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-27; release 1.0 |
-| top slew and capacitance | no violation | run top-29: 2 pins at ss (place10813/A 0.993 ns), no capacitance violation; run top-27: none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-27; release 1.0 |
-| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-27; release 1.0 |
-| LVS of the whole top | pass | pass | top-27; release 1.0 |
+| sign-off of dbf_top | SIGNOFF PASS | run top-30: SIGNOFF PASS, 30 checks, record within 2%, no sign-off row pending (run top-29: SIGNOFF OPEN on setup and slew); run top-27: SIGNOFF PASS, 30 checks, within 2% of the figures recorded on run top-21, with no sign-off row pending; run top-22 (run top-21's flow on a clean clone) with the release bars: SIGNOFF PASS (release 1.0: SIGNOFF FAIL with the release bars, on slew and port skew) | top-30, top-27, top-22; release 1.0 |
+| routed setup and hold, dbf_top | not negative | run top-30: +0.099 ns at ss, hold +0.100 ns at ff, in sign-off (run top-29: -0.203 ns at `u_sched.entry_q[8]`); run top-27: pass at every corner in sign-off: +0.039 ns at ss, hold +0.057 ns (run top-26: +0.036 ns; run top-21: +0.096 ns; release 1.0: +0.162 ns, +0.051 ns) | top-30, top-27; release 1.0 |
+| top slew and capacitance | no violation | run top-30: none, worst 0.535 ns at ss (run top-29: 2 pins at ss, place10813/A 0.993 ns); run top-27: none (release 1.0: 17 pins over 0.75 ns at ss, worst 1.332 ns, 2 at tt) | top-30, top-27; release 1.0 |
+| top router violations, DRC, antennas | 0 | 0, 0, 0 | top-30, top-27; release 1.0 |
+| LVS of the whole top | pass | pass | top-30, top-27; release 1.0 |
 | top scan chains | at most 1,000 flops | 930, 930, 930, 930 and 926 | top-13 |
-| clock insertion over both levels | 6.0 ns | run top-29: 8.176 ns at ss; run top-27: 7.491 ns at ss (run top-26: 7.491 ns; run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-27, own checks; release 1.0 |
-| clock skew over both levels | 0.7 ns | run top-29: 1.474 ns at ss, 0.801 ns at tt, 0.499 ns at ff; run top-27: 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss, listed in `signoff/pending` | top-27, own checks; release 1.0 |
-| port skew | 0.5 ns at ss | pass at every corner, 0.396 ns (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-27; release 1.0 |
-| `core_clk_out` against the port registers | a lead of 0 to 0.3 ns, which the port budgets allow for | -0.046 ns at ss, -0.222 ns at tt, -0.179 ns at ff (run top-29); before the lead was bounded, -0.415, -0.447 and -0.317 ns (run top-27; run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-27, own checks; release 1.0 |
-| clock slew at the typical corner | 150 ps | run top-29: 60 of 4,667 pins over, worst 270 ps; run top-27: pass (205 of 4,655 pins over in run top-15) | top-29, top-27; release 1.0 |
-| flat setup and hold over both levels | not negative | run top-29: -0.203 ns setup at ss (`u_sched.entry_q[8]`), hold +0.082 ns at ff in func mode; run top-27: +0.064 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.047 ns in shift mode; every net annotated (run top-26: +0.063 ns, +0.082 and +0.048 ns; run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-27, own checks; release 1.0 |
-| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget, listed in `signoff/pending`); the coefficient inputs' hold now holds in all four partitions, the top's margin +0.094 to +0.595 ns at ss and +0.009 to +0.159 ns at ff (run top-26: 0.005 ns short in `u_beam0` at ss), and the beam outputs' budget with the top's margin +0.093 to +0.131 ns at ss (run top-25: 1.100 to 1.151 ns short; run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-27, own checks; release 1.0 |
-| static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-27 |
+| clock insertion over both levels | 6.0 ns | run top-30: 8.178 ns at ss (run top-29: 8.176 ns); run top-27: 7.491 ns at ss (run top-26: 7.491 ns; run top-25: 7.495 ns; run top-21: 7.501 ns; release 1.0: 7.741 ns); missed, listed in `signoff/pending`, best 7.489 ns (top-19); trial top-23 not measured at sign-off | top-30, top-27, own checks; release 1.0 |
+| clock skew over both levels | 0.7 ns | run top-30: 1.476 ns at ss, 0.802 ns at tt, 0.500 ns at ff (run top-29: 1.474, 0.801 and 0.499 ns); run top-27: 0.755 ns at ss, 0.514 ns at tt, 0.356 ns at ff (run top-21: 1.477 and 0.935 ns; release 1.0: 2.290, 1.256 and 0.765 ns); missed at ss and tt, listed in `signoff/pending` | top-30, top-27, own checks; release 1.0 |
+| port skew | 0.5 ns at ss | pass at every corner, 0.227 ns at ss in run top-30, 0.396 ns in run top-27 (release 1.0: 0.783 ns at ss on `u_cmd_port.link_valid`, one register of 220) | top-30, top-27; release 1.0 |
+| `core_clk_out` against the port registers | a lead of 0 to 0.3 ns, which the port budgets allow for | -0.049 ns at ss, -0.224 ns at tt, -0.180 ns at ff (run top-30; run top-29: -0.046, -0.222 and -0.179 ns); before the lead was bounded, -0.415, -0.447 and -0.317 ns (run top-27; run top-21: -0.187, -0.321 and -0.233 ns; release 1.0: -0.197, -0.310 and -0.223 ns) | top-30, top-27, own checks; release 1.0 |
+| clock slew at the typical corner | 150 ps | run top-30: pass, worst 125 ps (run top-29: 60 of 4,667 pins over, worst 270 ps); run top-27: pass (205 of 4,655 pins over in run top-15) | top-30, top-29, top-27; release 1.0 |
+| flat setup and hold over both levels | not negative | run top-30: +0.099 ns setup at ss (`u_sched.entry_q[7]`), hold +0.082 ns at ff in func and in shift mode (run top-29: -0.203 ns setup); run top-27: +0.064 ns setup at ss (at `scan_out[20]`); hold +0.082 ns at ff in func mode and +0.047 ns in shift mode; every net annotated (run top-26: +0.063 ns, +0.082 and +0.048 ns; run top-21: +0.096 ns, hold -0.041 and -0.063 ns; release 1.0: +0.162 ns; hold +0.001 and -0.021 ns) | top-30, top-27, own checks; release 1.0 |
+| partition port budgets in place | hold in all four placements | every group but the scan pins (by design of the budget, listed in `signoff/pending`); in run top-30 the top's margin on the beam outputs is +0.079 to +0.138 ns at ss and +0.065 to +0.071 ns in hold at ff, and on the coefficient inputs' hold +0.140 to +0.727 ns at ss and +0.052 to +0.256 ns at ff; in run top-27 the coefficient inputs' hold now holds in all four partitions, the top's margin +0.094 to +0.595 ns at ss and +0.009 to +0.159 ns at ff (run top-26: 0.005 ns short in `u_beam0` at ss), and the beam outputs' budget with the top's margin +0.093 to +0.131 ns at ss (run top-25: 1.100 to 1.151 ns short; run top-21: beam outputs 0.872 to 0.910 ns, the broadcast inputs of `u_beam3`, 0.321 ns, and two small holds; release 1.0: the beam outputs of `u_beam0` to `u_beam2`, 0.16 to 0.71 ns, and the coefficient inputs of `u_beam1`, 0.048 ns) | top-30, top-27, own checks; release 1.0 |
+| static drop of the top | 2.0% | 0.11% vccd1, 0.10% vssd1 | top-30, top-27 |
 | PLL supply drop at 3 mA | 2% | 0.0077% | top-27, own checks |
-| hold buffers | under 8% of cell area | 3.05% of the top in run top-29 (996 buffers); 3.03% in run top-27 (966 buffers; run top-26: 3.02%; run top-25: 3.28%; release 1.0: 3.03%) | top-27, own checks; release 1.0 |
+| hold buffers | under 8% of cell area | 3.05% of the top in run top-30 (997 buffers; run top-29: 996); 3.03% in run top-27 (966 buffers; run top-26: 3.02%; run top-25: 3.28%; release 1.0: 3.03%) | top-27, own checks; release 1.0 |
 
 ## Outline
 
@@ -201,27 +210,26 @@ scripts pass, and the top's own checks read OPEN (Closure after the
 architecture change, Top run 27). Run top-28 (commit c56be5e) ran the flow
 again from the clock tree stage, with clock arrivals read without the
 scan-data exception, and wrote run top-27's databases bit for bit
-(Closure after the architecture change, Run top-28). The design is not
-signed off as a whole:
-the first two items below stand in `signoff/pending`, and a release, which
-leaves nothing open, fails on them.
+(Closure after the architecture change, Run top-28). Run top-29 (from
+synthesis, on the RTL with the SRAM reset and the port budgets counted
+from `core_clk_out`) moved the placement and missed sign-off on setup and
+slew; run top-30 (commit 84e72e9, from the ECO on its routed database)
+closes them, its sign-off reads SIGNOFF PASS (30 checks), the same three
+scripts pass, and the top's own checks read OPEN (Closure after the
+architecture change, Run top-30). The design is not signed off as a whole:
+the own checks' items below stand in `signoff/pending`, and a release,
+which leaves nothing open, fails on them.
 
 Open items:
 
-- Run top-29, the latest layout, misses sign-off's setup at ss by 0.203 ns
-  at one endpoint (the schedule table read, `u_cmd.read_valid` to
-  `u_sched.entry_q[8]`), has two signal pins over the slew limit at ss and
-  60 clock pins over 150 ps at tt, and its clock insertion (8.176 ns) and
-  skew (1.474 ns at ss, 0.801 ns at tt) are worse than run top-27's: the RTL
-  change moved the placement, and the schedule table now stands in the
-  northwest, away from the parser. A probe put a clock delay buffer ahead of
-  the failing flop's clock pin and read +0.030 to +0.197 ns; an ECO step for
-  such endpoints, a repeater on the slow signal net's routed wire and the
-  table's placement are the next attempts (Closure after the architecture
-  change, Run top-29).
-- With the crossing entry at the end of scan chain 4 moved and the record
-  renewed, the whole sign-off of run top-29 reads SIGNOFF OPEN (26 passed;
-  open: slack, clocks, electrical), so the top is not signed off.
+- Since run top-29's RTL change the placement puts the schedule table
+  away from the parser. Its entry registers are the latest sinks of the
+  clock tree, so insertion (8.178 ns at ss in run top-30) and skew (1.476
+  ns at ss, 0.802 ns at tt) are worse than run top-27's, and setup at ss
+  (+0.099 ns) rests on clock delay buffers that the ECO put ahead of three
+  flops of the table's read path. Putting the table beside the parser again
+  needs a run from placement (Closure after the architecture change, Run
+  top-30).
 
 - Over both levels, routed (run top-27): insertion 7.491 ns at ss against
   6.0 ns, and skew 0.755 ns at ss against 0.7 ns (0.514 ns at tt and 0.356
