@@ -199,6 +199,28 @@ proc wire_path_point {path fraction} {
   return [split [lindex $path end] ,]
 }
 
+# The routed path from a net's driver to each of its loads, as a list of
+# {load path}; a load that the decoded wire doesn't join comes last, with
+# an empty path
+proc load_paths {net} {
+  set graph [wire_graph $net]
+  lassign [[$net getFirstOutput] getAvgXY] - x y
+  set from [wire_node $graph $x $y]
+  set paths {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set path [wire_path $graph $from [wire_node $graph $x $y]]
+    lappend paths [list $iterm $path]
+    if {[llength $path] == 0} {
+      break
+    }
+  }
+  return $paths
+}
+
 # The clock sinks below a cell of the clock tree: the clock pins of
 # registers, clock gates and macros, through buffers, inverters and gates
 proc clock_sinks {inst} {
@@ -371,18 +393,11 @@ foreach upper $upper_clock_nets {
   if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
     continue
   }
-  set graph [wire_graph $net]
-  lassign [$driver getAvgXY] - x y
-  set from [wire_node $graph $x $y]
   set paths {}
   set longest {}
   set joined 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set path [wire_path $graph $from [wire_node $graph $x $y]]
+  foreach entry [load_paths $net] {
+    lassign $entry iterm path
     if {[llength $path] == 0} {
       puts "eco: the decoded wire of [$net getName] doesn't join its driver to [$iterm getName], so no repeater is planned on it"
       set joined 0
@@ -651,6 +666,21 @@ proc sram_across {xd yd xl yl} {
   return ""
 }
 set round_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+# A new buffer NAME_buffer at a point, driven from a net, with the loads
+# on its output net NAME
+proc buffer_loads {master name net loads point} {
+  set buffer [odb::dbInst_create $::block $master ${name}_buffer]
+  set output [odb::dbNet_create $::block $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 set mouth [ord::microns_to_dbu 12]
 set beyond [ord::microns_to_dbu 25]
 set round_buffers 0
@@ -700,16 +730,7 @@ foreach net [$block getNets] {
       }
     }
     set name eco_round${r}_[incr round_buffers]
-    set buffer [odb::dbInst_create $block $round_master ${name}_buffer]
-    set output [odb::dbNet_create $block $name]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {int([lindex $place 0])}] [expr {int([lindex $place 1])}]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_loads $round_master $name $net $loads $place]
     puts [format "eco: %s: %d loads behind %s at (%.1f, %.1f)" [$net getName] [llength $loads] ${name}_buffer \
       [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
     # A net across the column gets a second buf_16 at the near mouth, so
@@ -777,18 +798,11 @@ foreach net [$block getNets] {
   if {[llength $slow] == 0} {
     continue
   }
-  set graph [wire_graph $net]
-  lassign [$driver getAvgXY] - x y
-  set from [wire_node $graph $x $y]
   set lengths {}
   set longest {}
   set joined 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set path [wire_path $graph $from [wire_node $graph $x $y]]
+  foreach entry [load_paths $net] {
+    lassign $entry iterm path
     if {[llength $path] == 0} {
       set joined 0
       break
@@ -814,16 +828,7 @@ foreach net [$block getNets] {
   set reach [expr {$fraction * [wire_path_length $longest]}]
   set far [lmap entry $lengths {expr {[lindex $entry 1] > $reach ? [lindex $entry 0] : [continue]}}]
   set name eco_wire${r}_[incr wire_repeaters]
-  set buffer [odb::dbInst_create $block $round_master ${name}_buffer]
-  set output [odb::dbNet_create $block $name]
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
+  buffer_loads $round_master $name $net $far $point
   puts [format "eco: %s, %.0f um of wire to its farthest slow load: %d loads behind %s at %.2f of it (%.1f, %.1f)" \
     [$net getName] [ord::dbu_to_microns [wire_path_length $longest]] [llength $far] ${name}_buffer $fraction \
     {*}[lmap v $point {ord::dbu_to_microns $v}]]
