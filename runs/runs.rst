@@ -563,6 +563,19 @@ partition's timing model are estimates.
      - 0
      - 326,370
      - Closure after the architecture change, Run top-30
+   * - top-31
+     - dbf_top
+     - 7578809, from the ECO on run top-29's routed database
+     - the ECO with its wire walk and buffer insertion in shared procs:
+       run top-30's ECO and final databases, GDS, netlist and parasitics bit
+       for bit; run top-30's sign-off and own checks stand
+     - +0.099 (sign-off, ss)
+     - 0.000
+     - +0.100
+     - 0 gcells
+     - 0
+     - 326,370
+     - Closure after the architecture change, Run top-30
 
 Top placement by mode
 ---------------------

@@ -109,7 +109,8 @@ the architecture change, Run top-29). Run top-30 (commit 84e72e9, from the
 ECO on run top-29's routed database) closes all three in the ECO: a clock
 delay ahead of each flop that the setup repair leaves short, a repeater
 midway on a buf_16's long routed wire, and the clock-pin limit kept where
-it swaps a leaf driver. `signoff run signoff/dbf_top.toml` reads SIGNOFF
+it swaps a leaf driver; run top-31 (commit 7578809) repeated it bit for
+bit. `signoff run signoff/dbf_top.toml` reads SIGNOFF
 PASS (30 checks, setup +0.099 ns, hold +0.100 ns, the record within its
 2%), and the top's own checks read OPEN on insertion, skew and the
 partitions' scan budget (Closure after the architecture change, Run
@@ -315,9 +316,9 @@ reset check, the partition flow through global placement with its checks,
 the floorplan and scan check and its self-test at both levels, the
 partition's scan shift simulation, the top's placement, the SRAM pin check
 on the placed top with its two planted faults, and `signoff run --early` at both
-levels, and the self-test of the own checks' verdict. It took 30 minutes at
-eight threads, with an empty HOME, on a clean clone of commit 5972adc (20
-passed, 0 failed).
+levels, and the self-test of the own checks' verdict. It took 28 minutes at
+six threads beside a layout run, with an empty HOME, on a clean clone of
+commit 7578809 (20 passed, 0 failed).
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
 `make layouts` for both GDS files, and `make help` for the rest. Every stage
