@@ -114,7 +114,8 @@ bit. `signoff run signoff/dbf_top.toml` reads SIGNOFF
 PASS (30 checks, setup +0.099 ns, hold +0.100 ns, the record within its
 2%), and the top's own checks read OPEN on insertion, skew and the
 partitions' scan budget (Closure after the architecture change, Run
-top-30).
+top-30). Its hand-off views are written, and the top's timing model is
+within 3.6 ps of the routed top at ss, tt and ff (Hand-off views record).
 
 ## Targets and results
 
