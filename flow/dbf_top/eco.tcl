@@ -1403,20 +1403,17 @@ if {!$deferred && ([dict get $found setup] < 0.05 || [llength $sharpen] > 0 || $
 }
 
 # Clock an endpoint that the setup repair leaves short a little later
-# In run top-29 one endpoint stayed short after three rounds of repair,
-# u_cmd.read_valid to u_sched.entry_q[8] at -0.203 ns at ss: the schedule
-# table's read index mux and about 4 ns of wire and buffers, which the
-# repair had sized as far as it could. A probe on that database put each
-# clock delay master ahead of the flop's clock pin: clkbuf_2 +0.030 ns,
-# clkdlybuf4s15_2 +0.121, clkdlybuf4s25_2 +0.241 and clkdlybuf4s50_2
-# +0.616 ns of setup, the paths that it launches keeping 2.9 ns or more, and
-# hold at its scan data input falling from 0.287 to 0.106 and -0.061 ns
-# with the last two. Each endpoint of a top flop left under the setup margin
-# after the repair, at most 20 a round, gets the clock delay master that
-# leaves the least of its own setup slack and that of the paths it launches
-# highest, with hold (and removal) at each of its inputs kept at the hold
-# margin of 0.1 ns or above and its clock pin's edge within the clock-pin
-# limit; no buffer if none gains. The hold repair below sees the result.
+# Each endpoint of a top flop left under the setup margin after the repair,
+# at most 20 a round, gets the clock delay master that leaves the least of
+# its own setup slack and that of the paths it launches highest, with hold
+# (and removal) at each of its inputs kept at the hold margin of 0.1 ns or
+# above and its clock pin's edge within the clock-pin limit; no buffer if
+# none gains. The hold repair below sees the result. In run top-30, the
+# ECO on run top-29's routes, the step put a clkdlybuf4s25_2 ahead of three
+# flops that the repair had sized as far as it could: u_sched.entry_q[8]
+# from -0.050 to +0.395 ns, u_sched.entry_q[18] from +0.038 to +0.482 ns and
+# u_regs.entry_q[8] from +0.044 to +0.477 ns, each on the round's extracted
+# parasitics at ss.
 set skew_masters {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
 proc register_pin {cell lib_name} {
   foreach pin [get_pins -of_objects $cell] {
