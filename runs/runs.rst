@@ -576,6 +576,67 @@ partition's timing model are estimates.
      - 0
      - 326,370
      - Closure after the architecture change, Run top-30
+   * - top-32
+     - dbf_top
+     - 4136e69 with a trial placement step, not committed
+     - tree stage, stopped: the schedule table held in one region while the
+       rest was placed again pushed its read registers 700 um north
+     - -2.009 (placement)
+     -
+     -
+     -
+     -
+     -
+     - Closure after the architecture change, Table placement
+   * - top-33
+     - dbf_top
+     - 4f8724e
+     - global route, stopped: the schedule table moved into one region of
+       the west band and band 2, 12,909 gcells of overflow
+     - +0.143 (tree)
+     -
+     - +0.110
+     - 12,909 gcells
+     -
+     -
+     - Closure after the architecture change, Table placement
+   * - top-34
+     - dbf_top
+     - 15565f8
+     - global route, stopped: each schedule entry's registers dealt out to
+       one compact group of the table's places, 18,358 gcells of overflow
+     - +0.089 (tree)
+     -
+     - +0.112
+     - 18,358 gcells
+     -
+     -
+     - Closure after the architecture change, Table placement
+   * - top-35
+     - dbf_top
+     - trial: the step of ``flow/dbf_top/table_blocks.tcl`` on run top-30's
+       global placement database, then the flow's stages
+     - global route, trial: blocks 0, 2 and 5 of the schedule table moved
+       to one side of ``u_coef1``, block 0 north, 4,416 gcells of overflow
+     - +0.285 (tree)
+     -
+     - +0.113
+     - 4,416 gcells
+     -
+     -
+     - Closure after the architecture change, Table placement
+   * - top-36
+     - dbf_top
+     - trial: the same step with block 0 sent south, on the same database,
+       then the flow's stages
+     - global route, trial: 4,956 gcells of overflow
+     - +0.393 (tree)
+     -
+     - +0.119
+     - 4,956 gcells
+     -
+     -
+     - Closure after the architecture change, Table placement
 
 Top placement by mode
 ---------------------

@@ -15,16 +15,16 @@ dbf_beam,timed_endpoints,10398
 dbf_beam,wire_length_um,638742
 dbf_top,bench_latency_cycles,24
 dbf_top,bench_snapshot_cycles,8
-dbf_top,cell_area_um2,326278
+dbf_top,cell_area_um2,326366
 dbf_top,core_area_um2,5.69356e+06
 dbf_top,die_area_um2,5.74075e+06
 dbf_top,excepted_endpoints,5470
 dbf_top,exceptions,16
-dbf_top,hold_slack_ns,0.092655
+dbf_top,hold_slack_ns,0.100021
 dbf_top,max_delays_ns,52.12
 dbf_top,period_ns,48.48
-dbf_top,power_mw,99.0578
-dbf_top,setup_slack_ns,-0.20335
+dbf_top,power_mw,99.1262
+dbf_top,setup_slack_ns,0.099226
 dbf_top,synth_cells,13473
 dbf_top,timed_endpoints,26635
-dbf_top,wire_length_um,2.34477e+06
+dbf_top,wire_length_um,2.34247e+06

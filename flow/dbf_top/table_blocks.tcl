@@ -5,15 +5,17 @@
 # registers and its first mux level belong together. Run top-30's global
 # placement put three blocks (0, 2 and 5) on both sides of u_coef1, and so
 # 16 entries' gated clocks ran round the SRAM (Closure after the
-# architecture change, Table placement). block_sides moves, for each block,
-# the registers on its smaller side and the mux4s there that take them, to
-# the 20 um bins nearest to the block's middle on its larger side that keep
-# every cell within FILL of their row area, and each entry's clock gate to
-# the middle of its registers. Trial run top-35 sourced this file after the
-# timing-driven placement of run top-30's global placement database, called
-# "block_sides [ord::get_db_block] 0.5", and ran the placement, clock tree
-# and global-route stages of the flow on the result. No stage of the flow
-# sources it.
+# architecture change, Table placement). block_sides moves, for each block
+# on both sides, its registers on one side and the mux4s there that take
+# them to the other: to the larger side with TO "larger", or south of
+# u_coef1's middle with TO "south". Each goes to the 20 um bin nearest to
+# the middle of the block's staying registers that keeps every cell within
+# FILL of its row area, and each entry's clock gate goes to the middle of its
+# registers. Trial runs top-35 and top-36 sourced this file after run
+# top-30's global placement (its database), called "block_sides
+# [ord::get_db_block] 0.5 larger" and "... 0.5 south", and ran the
+# placement, clock tree and global-route stages of the flow on the result.
+# No stage of the flow sources it.
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
@@ -23,7 +25,7 @@ proc inst_area {inst} {
   set master [$inst getMaster]
   return [expr {double([$master getWidth]) * [$master getHeight]}]
 }
-proc block_sides {block fill} {
+proc block_sides {block fill {to larger}} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_coef1.* [$inst getName]]} { set coef [$inst getBBox] }
   }
@@ -63,7 +65,7 @@ proc block_sides {block fill} {
       lassign [inst_centre $inst] cx cy
       if {$cy < $cut} { lappend south $inst } else { lappend north $inst }
     }
-    if {[llength $south] >= [llength $north]} {
+    if {$to eq "south" || ($to eq "larger" && [llength $south] >= [llength $north])} {
       set stay $south
       set go $north
       set side south
@@ -72,7 +74,7 @@ proc block_sides {block fill} {
       set go $south
       set side north
     }
-    if {[llength $go] == 0} continue
+    if {[llength $go] == 0 || [llength $stay] == 0} continue
     # The mux4s that take the moving registers and stand on their side go too
     set movers $go
     set seen [dict create]
