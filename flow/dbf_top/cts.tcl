@@ -43,6 +43,98 @@ set root_net [[[lindex $partitions 0] findITerm clk] getNet]
 set root_mux [[$root_net getFirstOutput] getInst]
 puts "cts: root [$root_mux getName] drives [$root_net getName] with [llength [$root_net getITerms]] pins"
 
+# Clone each clock gate whose registers stand on both sides of an SRAM
+# No clock wire crosses an SRAM upright (the SRAMs' obstructions cover met1 to
+# met4), so a gated clock net with registers north and south of one SRAM,
+# within its width, runs round one of its ends. In run top-30 the schedule
+# table lay on both sides of u_coef1, and 16 entries' gated nets went round
+# its west end: the latest, u_sched.gen_entry[1], reached its flops 2.59 ns
+# after its gate at ss, and set the insertion and the skew of the whole tree.
+# The registers on the side with fewer of them get a copy of the gate with the
+# same clock, enable and test enable; a clock gate's output is a function of
+# those inputs alone, so each register sees the same clock as before. Each gate
+# starts at the middle of its registers, and the tree builder places it from
+# there.
+proc place_at_middle {inst loads} {
+  set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+  set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+}
+# The first SRAM with loads north and south of it within its width, or none
+proc sram_between {loads} {
+  foreach box $::sram_boxes {
+    set north 0
+    set south 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        if {$y < [$box yMin]} {
+          incr south
+        } elseif {$y > [$box yMax]} {
+          incr north
+        }
+      }
+    }
+    if {$north > 0 && $south > 0} {
+      return $box
+    }
+  }
+  return ""
+}
+set sram_boxes [lmap sram $srams {$sram getBBox}]
+set clone_count 0
+set clone_loads 0
+foreach gate [instances_of sky130_fd_sc_hd__sdlclkp_*] {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  set split_box [sram_between $loads]
+  if {$split_box eq ""} {
+    continue
+  }
+  # Split the loads at the SRAM's middle, and move the smaller side
+  set middle [expr {([$split_box yMin] + [$split_box yMax]) / 2}]
+  set south {}
+  set north {}
+  foreach iterm $loads {
+    if {[lindex [$iterm getAvgXY] 2] < $middle} {
+      lappend south $iterm
+    } else {
+      lappend north $iterm
+    }
+  }
+  lassign [expr {[llength $south] < [llength $north] ? [list $south $north] : [list $north $south]}] moved kept
+  set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_clone_[incr clone_count]]
+  set output [odb::dbNet_create $block clock_gate_clone_${clone_count}_out]
+  $output setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 185 "clock gate [$gate getName] has no net on $pin"
+    }
+    [$clone findITerm $pin] connect $net
+  }
+  [$clone findITerm GCLK] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at_middle $clone $moved
+  place_at_middle $gate $kept
+  incr clone_loads [llength $moved]
+  puts [format "cts: %s: %d of %d loads beyond an SRAM behind clock_gate_clone_%d" [$gate getName] [llength $moved] \
+    [llength $loads] $clone_count]
+}
+puts "cts: $clone_loads clock loads behind $clone_count cloned clock gates"
+
 # Take the partitions, the SRAMs and core_clk_out off the root net
 # The tree builder would put them on one tree with the clock gates and clock
 # the SRAMs early. Each gets its own branch once the registers have theirs.
