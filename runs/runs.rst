@@ -637,6 +637,21 @@ partition's timing model are estimates.
      -
      -
      - Closure after the architecture change, Table placement
+   * - top-37
+     - dbf_top
+     - e9ce063, from the clock tree stage on run top-30's placement
+     - final database: the 16 straddling schedule entries' clock gates
+       cloned; top flops at 5.392 to 5.897 ns at ss after the tree stage;
+       a detour of an upper clock net round ``u_coef1`` leaves 815 sinks
+       about 1 ns late, and 12 pins over the slew limit (sign-off's
+       electrical and clocks checks fail in a partial run); not signed off
+     - +0.058 (ECO, ss)
+     - 0.000
+     - +0.101
+     - 0 gcells
+     -
+     - 329,030
+     - Closure after the architecture change, Clock gates cloned: run top-37
 
 Top placement by mode
 ---------------------

@@ -1,0 +1,116 @@
+# dbf_top clock gates cloned across an SRAM (trial step, sourced by no stage)
+#
+# No clock wire crosses an SRAM upright (the SRAMs' obstructions cover met1 to
+# met4), so a gated clock net with registers north and south of one SRAM,
+# within its width, runs round one of its ends. In run top-30 the schedule
+# table lay on both sides of u_coef1, and 16 entries' gated nets went round
+# its west end: the latest, u_sched.gen_entry[1], reached its flops 2.59 ns
+# after its gate at ss, and set the insertion and the skew of the whole tree
+# (Closure after the architecture change, Table placement).
+#
+# clone_split_gates gives the registers on the side with fewer of them a copy
+# of the gate with the same clock, enable and test enable. A clock gate's
+# output is a function of those inputs alone, so each register sees the same
+# clock as before. Each gate starts at the middle of its registers, and the
+# tree builder places it from there. Run top-37 ran this step in the tree
+# stage (flow/dbf_top/cts.tcl, after the root mux is found and before the
+# partitions' pins come off the root net), called as
+# "clone_split_gates $block $srams", on run top-30's placement: it cloned the
+# 16 straddling entries' gates (90 registers moved to the clones). Its layout
+# failed sign-off for other causes (Closure after the architecture change,
+# Clock gates cloned: run top-37), and no stage of the flow sources this file.
+
+# Move an instance to the middle of some pins
+proc place_at_middle {inst loads} {
+  set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+  set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+}
+
+# The first SRAM box with loads north and south of it within its width, or none
+proc sram_between {boxes loads} {
+  foreach box $boxes {
+    set north 0
+    set south 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        if {$y < [$box yMin]} {
+          incr south
+        } elseif {$y > [$box yMax]} {
+          incr north
+        }
+      }
+    }
+    if {$north > 0 && $south > 0} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Clone each clock gate whose loads stand on both sides of one of the SRAMs,
+# and return the number of clones
+proc clone_split_gates {block srams} {
+  set boxes [lmap sram $srams {$sram getBBox}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+  set clone_count 0
+  set clone_loads 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set split_box [sram_between $boxes $loads]
+    if {$split_box eq ""} {
+      continue
+    }
+    # Split the loads at the SRAM's middle, and move the smaller side
+    set middle [expr {([$split_box yMin] + [$split_box yMax]) / 2}]
+    set south {}
+    set north {}
+    foreach iterm $loads {
+      if {[lindex [$iterm getAvgXY] 2] < $middle} {
+        lappend south $iterm
+      } else {
+        lappend north $iterm
+      }
+    }
+    lassign [expr {[llength $south] < [llength $north] ? [list $south $north] : [list $north $south]}] moved kept
+    set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_clone_[incr clone_count]]
+    set output [odb::dbNet_create $block clock_gate_clone_${clone_count}_out]
+    $output setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 185 "clock gate [$gate getName] has no net on $pin"
+      }
+      [$clone findITerm $pin] connect $net
+    }
+    [$clone findITerm GCLK] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_at_middle $clone $moved
+    place_at_middle $gate $kept
+    incr clone_loads [llength $moved]
+    puts [format "cts: %s: %d of %d loads beyond an SRAM behind clock_gate_clone_%d" [$gate getName] [llength $moved] \
+      [llength $loads] $clone_count]
+  }
+  puts "cts: $clone_loads clock loads behind $clone_count cloned clock gates"
+  return $clone_count
+}

@@ -67,9 +67,11 @@ the record, which wrote its figures to `runs/signoff.csv`); the partition
 reads SIGNOFF PASS on run beam-route-6. The project's own checks read PASS at the
 partition and OPEN at the top (State). The top's hand-off views are written
 from run top-30 (Hand-off views record). Runs top-32 to top-36 tried five
-placements of the schedule table from run top-30's global placement; none
-reached detailed routing (Closure after the architecture change, Table
-placement), and the flow's placement stage is run top-30's.
+placements of the schedule table from run top-30's global placement, and
+none reached detailed routing; run top-37 cloned the straddling entries'
+clock gates on run top-30's placement and was routed, but fails sign-off
+(Closure after the architecture change, Table placement; Clock gates
+cloned: run top-37). The flow's stages are run top-30's.
 
 ## Targets and results
 
@@ -143,19 +145,20 @@ Open items:
   placement, and 16 of its 64 entries have registers on both sides, so
   their gated clocks are routed round the SRAM: insertion (8.178 ns at ss)
   and skew (1.476 ns at ss, 0.802 ns at tt) are set there, worse than run
-  top-27's 7.491 and 0.755 ns at ss and 0.514 ns at tt. Three placements
-  of the table were tried from run top-30's global placement: the table
-  held in one region while the rest was placed again (run top-32, -2.0 ns
-  of setup at placement), the table moved into one region of the west band
-  and band 2 (run top-33, 12,909 gcells of global-route overflow), and each
-  entry's registers dealt out to one compact group of the table's places
-  (run top-34, 18,358 gcells: the read index mux's wires grew fourfold).
-  A fourth and a fifth move only the registers and read mux4s of the
-  three 8-entry blocks that lie on both sides to one side
-  (`flow/dbf_top/table_blocks.tcl`, outside the flow): to each block's
-  larger side (trial run top-35, 181 cells, 4,416 gcells of overflow) and
-  with block 0 south (trial run top-36, 274 cells, 4,956 gcells) (Closure
-  after the architecture change, Table placement).
+  top-27's 7.491 and 0.755 ns at ss and 0.514 ns at tt. Five placements
+  of the table were tried from run top-30's global placement (runs top-32
+  to top-36: a region, entries grouped, the straddling 8-entry blocks moved
+  to one side with `flow/dbf_top/table_blocks.tcl`); none routed without
+  overflow or kept setup. Run top-37 kept the placement and cloned the 16
+  entries' clock gates (`flow/dbf_top/gate_clones.tcl`): the tree stage put
+  the top's flops at 5.392 to 5.897 ns at ss, but global routing sent one
+  upper clock net round `u_coef1` (815 sinks about 1 ns late; skew 1.678 ns
+  at ss and 1.009 ns at tt by a probe) and 25 channel stretches onto met1
+  and met2 (12 pins over the slew limit), so sign-off's electrical and
+  clocks checks fail on it. Neither step is in the flow. The next attempt
+  is the clone step with those two nets' routes held, from the tree stage
+  on, and both sign-offs (Closure after the architecture change, Table
+  placement; Clock gates cloned: run top-37).
 - Insertion over both levels misses the 6.0 ns cap in every layout since
   the architecture change (best 7.489 ns at ss, run top-19).
 - Partition port budgets in place: the scan pins, whose budget leaves the
