@@ -10,7 +10,7 @@ share. The partition's figures below come from run beam-route-3, whose
 recorded sign-off reads SIGNOFF PASS. The top's column gives the figures
 of run top-27, the last routed top on the RTL before the SRAM reset
 (Closure after the architecture change), and names another run where it
-keeps one. Run top-30, the latest, is built on the changed RTL and a new
+keeps one. Run top-30, the signed-off layout of the changed RTL, has a new
 placement, its sign-off reads SIGNOFF PASS and its own checks stand OPEN
 on the rows of ``signoff/pending``; it is named where its figure is given.
 
@@ -213,14 +213,15 @@ registers and SRAMs.
    * - PLL output to every flop and SRAM clock pin, ss
      - 6.0 ns
      -
-     - fail: 7.491 ns (run top-27, own clock tree check; run top-16:
-       7.741 ns)
+     - fail: 8.178 ns (run top-30, own clock tree check, at
+       ``u_sched.gen_entry[1].entry_value_q[3]``; 7.491 ns in run top-27,
+       before the SRAM reset)
    * - skew over both levels, every corner
      - 0.7 ns
      - 0.50 ns within the partition at ss
-     - fail at ss: 0.755 ns; 0.514 ns at tt and 0.356 ns at ff pass (run
-       top-27, own clock tree check; run top-16: 2.291, 1.257 and
-       0.765 ns)
+     - fail at ss and tt: 1.476 ns and 0.802 ns; 0.500 ns at ff passes
+       (run top-30, own clock tree check; run top-27, before the SRAM
+       reset: 0.755, 0.514 and 0.356 ns)
    * - port registers from their level's mean
      - top 0.5 ns (the larger of 3% of the period and 500 ps, with
        macros), partition 0.3 ns (2% and 300 ps, without), 1.2 and 0.8 ns

@@ -334,8 +334,11 @@ failures, its top reads SIGNOFF FAIL on slew and port skew (Release 1.0).
 Run top-21, made after the release, reads SIGNOFF PASS at the top with an
 empty pending list (Closure after the architecture change, Top run 21), and
 run top-22 repeated it from a clean clone with the release bars, SIGNOFF
-PASS at both levels; neither is released. The project's own checks still fail at the top, so the
-design as a whole is not signed off.
+PASS at both levels; neither is released. Run top-30, on the RTL with the
+SRAM reset, is the signed-off layout now: SIGNOFF PASS at the top,
+recorded (Closure after the architecture change, Run top-30). The project's
+own checks still fail at the top, so the design as a whole is not signed
+off.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -366,4 +369,10 @@ design as a whole is not signed off.
        the beam outputs, ``u_beam3``'s broadcast inputs and the scan pins;
        scan shift, SRAM pins, PLL, hold buffers, floorplan and
        ``core_clk_out`` pass
+     - none in sign-off
+   * - ``dbf_top``, run top-30
+     - SIGNOFF PASS (recorded), not released
+     - fail: insertion 8.178 ns and skew 1.476 ns at ss and 0.802 ns at tt
+       over both levels, and the port budgets of the partitions' scan pins;
+       the rest passes
      - none in sign-off
