@@ -155,9 +155,11 @@ Open items:
   upper clock net round `u_coef1` (815 sinks about 1 ns late; skew 1.678 ns
   at ss and 1.009 ns at tt by a probe) and 25 channel stretches onto met1
   and met2 (12 pins over the slew limit), so sign-off's electrical and
-  clocks checks fail on it. Neither step is in the flow. The next attempt
-  is the clone step with those two nets' routes held, from the tree stage
-  on, and both sign-offs (Closure after the architecture change, Table
+  clocks checks fail on it. Neither step is in the flow. A global-route probe with
+  that net's buffer moved into the strip routed it straight, with no
+  channel stretch on met1 and met2; the next attempt is the clone step with
+  that move before the tree is balanced, from the tree stage on, and both
+  sign-offs (Closure after the architecture change, Table
   placement; Clock gates cloned: run top-37).
 - Insertion over both levels misses the 6.0 ns cap in every layout since
   the architecture change (best 7.489 ns at ss, run top-19).
@@ -217,9 +219,10 @@ reset check, the partition flow through global placement with its checks,
 the floorplan and scan check and its self-test at both levels, the
 partition's scan shift simulation, the top's placement, the SRAM pin check
 on the placed top with its two planted faults, and `signoff run --early` at both
-levels, and the self-test of the own checks' verdict. It took 28 minutes at
-six threads beside a layout run, with an empty HOME, on a clean clone of
-commit 7578809 (20 passed, 0 failed).
+levels, and the self-test of the own checks' verdict. It took 27 minutes at
+six threads, partly beside a second run of it and a global-route probe,
+with an empty HOME, on a clean clone of commit 9bcae21 (20 passed, 0
+failed).
 
 The flow runs from the Makefile: `make beam-place`, `make top-place`,
 `make layouts` for both GDS files, and `make help` for the rest. Every stage
