@@ -652,6 +652,20 @@ partition's timing model are estimates.
      -
      - 329,030
      - Closure after the architecture change, Clock gates cloned: run top-37
+   * - top-38
+     - dbf_top
+     - trial: run top-37's clone step and the strip's upper clock buffer
+       moved into the strip, in a copy of the tree stage, on run top-30's
+       placement
+     - global route, trial: 2 gcells of overflow, no channel stretch on
+       met1 and met2, the upper clock net in the strip
+     - +0.028 (global route)
+     -
+     - +0.083
+     - 0 gcells
+     -
+     -
+     - Closure after the architecture change, Clock gates cloned: run top-37
 
 Top placement by mode
 ---------------------

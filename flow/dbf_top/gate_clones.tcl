@@ -1,4 +1,5 @@
-# dbf_top clock gates cloned across an SRAM (trial step, sourced by no stage)
+# dbf_top trial steps of the tree stage, sourced by no stage: clock gates
+# cloned across an SRAM, and upper clock buffers moved off an SRAM
 #
 # No clock wire crosses an SRAM upright (the SRAMs' obstructions cover met1 to
 # met4), so a gated clock net with registers north and south of one SRAM,
@@ -113,4 +114,71 @@ proc clone_split_gates {block srams} {
   }
   puts "cts: $clone_loads clock loads behind $clone_count cloned clock gates"
   return $clone_count
+}
+
+# Move each clock buffer that stands over an SRAM's width, within REACH of its
+# north or south edge, and drives only loads beyond one of the SRAM's ends,
+# into the strip beyond that end: GAP from the edge, level with the mean of
+# its loads. In run top-37, clkbuf_1_0_0_net270_regs stood at (835, 1,199)
+# um, just north of u_coef1, with both its loads in the strip west of it,
+# and global routing ran its net round u_coef1's east end through the
+# crowded northwest corner's neighbourhood; moved to (700, 1,150) um in a
+# probe of the global-route stage, the net ran straight down the strip.
+# Meant to run after the tree builder's legalization and before the tree
+# is balanced; returns the number of buffers moved.
+proc strip_buffers {block srams reach gap} {
+  set reach [ord::microns_to_dbu $reach]
+  set gap [ord::microns_to_dbu $gap]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    foreach sram $srams {
+      set box [$sram getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax]
+          || ($y < [$box yMin] - $reach) || ($y > [$box yMax] + $reach)
+          || ($y > [$box yMin] && $y < [$box yMax])} {
+        continue
+      }
+      set west 0
+      set east 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - xl yl
+        if {$xl < [$box xMin]} {
+          incr west
+        } elseif {$xl > [$box xMax]} {
+          incr east
+        }
+      }
+      if {$west == [llength $loads]} {
+        set new_x [expr {[$box xMin] - $gap}]
+      } elseif {$east == [llength $loads]} {
+        set new_x [expr {[$box xMax] + $gap}]
+      } else {
+        continue
+      }
+      set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+      set new_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $inst setLocation $new_x $new_y
+      $inst setPlacementStatus PLACED
+      incr moved
+      puts [format "cts: %s moved from (%.1f, %.1f) to (%.1f, %.1f), beside its %d loads beyond %s" [$inst getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y] \
+        [llength $loads] [$sram getName]]
+      break
+    }
+  }
+  return $moved
 }

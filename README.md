@@ -155,12 +155,14 @@ Open items:
   upper clock net round `u_coef1` (815 sinks about 1 ns late; skew 1.678 ns
   at ss and 1.009 ns at tt by a probe) and 25 channel stretches onto met1
   and met2 (12 pins over the slew limit), so sign-off's electrical and
-  clocks checks fail on it. Neither step is in the flow. A global-route probe with
-  that net's buffer moved into the strip routed it straight, with no
-  channel stretch on met1 and met2; the next attempt is the clone step with
-  that move before the tree is balanced, from the tree stage on, and both
-  sign-offs (Closure after the architecture change, Table
-  placement; Clock gates cloned: run top-37).
+  clocks checks fail on it. Trial run top-38 added a second step that
+  moves that net's buffer into the strip before the tree is balanced
+  (`strip_buffers` in the same file): to the end of the global-route stage
+  the net ran straight, no channel stretch took met1 and met2, and setup
+  and hold stood at +0.028 and +0.083 ns. None of these steps is in the
+  flow. The next attempt is both steps of trial run top-38 from the tree
+  stage on, and both sign-offs (Closure after the architecture change,
+  Table placement; Clock gates cloned: run top-37).
 - Insertion over both levels misses the 6.0 ns cap in every layout since
   the architecture change (best 7.489 ns at ss, run top-19).
 - Partition port budgets in place: the scan pins, whose budget leaves the
